@@ -34,7 +34,7 @@ PORT_ROUTE_FILES := $(addprefix $(FLOW_DIR)/rsi_port/,route.mk parasitics.tcl cl
 PORT_CTS_KEY := $(call hash,$(PORT_ROUTE_FILES),$(PORT_PLACE_KEY))
 PORT_GRT_KEY := $(call hash,,$(PORT_CTS_KEY))
 PORT_ROUTE_KEY := $(call hash,,$(PORT_GRT_KEY))
-PORT_FINAL_KEY := $(call hash,$(FLOW_DIR)/common/net_names.tcl,$(PORT_ROUTE_KEY))
+PORT_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/,common/net_names.tcl common/clock_vt.tcl rsi_port/final_pre.tcl),$(PORT_ROUTE_KEY))
 PORT_ECO_KEY := $(call hash,$(FLOW_DIR)/rsi_port/eco.tcl,$(PORT_ROUTE_KEY))
 PORT_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl,$(PORT_FINAL_KEY))
 TOP_SYNTH_KEY := $(call hash,$(TOP_OWN_FILES) $(FLOW_COMMON) $(FLOW_DIR)/marten_rsi/config.mk,$(TOP_OWN_FILES) $(FLOW_SETTINGS) $(PORT_ABSTRACT_KEY))
@@ -139,7 +139,7 @@ $(PORT_STAMPS)/eco.$(PORT_ECO_KEY): | $(PORT_STAMPS)/route.$(PORT_ROUTE_KEY)
 
 $(PORT_STAMPS)/final.$(PORT_FINAL_KEY): | $(PORT_STAMPS)/route.$(PORT_ROUTE_KEY)
 	rm -f $(PORT_STAMPS)/final.* $(PORT_STAMPS)/views.*
-	$(PORT_ROUTE_ORFS) do-finish do-gds PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/common/net_names.tcl
+	$(PORT_ROUTE_ORFS) do-finish do-gds PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/rsi_port/final_pre.tcl
 	mkdir -p $(@D) && touch $@
 
 # hand-off views of the routed partition, one session a corner: Liberty and SPEF at each,

@@ -46,11 +46,24 @@ estimate_parasitics -placement
 puts "clock: $leaf_buffers buffers on leaves longer than 30 um"
 report_clock_figures "after the leaf split"
 
+# The trunk, the tap drivers and the top's own tree go to SLVT before they are balanced.
+# Run T7 measured 634 ps of insertion flat at SS against the specification's 600, with about
+# 300 ps from the clk pin to the taps in LVT.
+source $::env(FLOW_DIR)/common/clock_vt.tcl
+clock_vt_slvt
+estimate_parasitics -placement
+report_clock_figures "in SLVT"
+
 # The top's own tree is balanced on global routes. Balanced on placement estimates, it came
 # out 35 ps later and the taps 36 ps earlier at the end of global route, and hold on the
 # descriptor buses then took about 2,700 buffers at the fast corner.
+# These global routes give the balance its wire estimates only; the global route stage
+# judges overflow. Run T8 stopped here on GRT-0116 with leaves split at 60 um, and the same
+# placement with the split at 30 um routed here without overflow (diagnosis run of T8's
+# placement), so overflow is reported to a file and the stage goes on.
 pin_access
-global_route -congestion_iterations 30
+global_route -congestion_iterations 30 -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/4_cts_congestion.rpt
 estimate_parasitics -global_routing
 report_clock_figures "on global routes"
 
@@ -135,7 +148,7 @@ proc add_delays {anchors counts} {
                 -buffer_name clk_balance -net_name clk_balance_net
         }
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing
 }
 
@@ -180,7 +193,7 @@ estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 check_placement -verbose
 report_clock_figures "after repair"
