@@ -30,7 +30,6 @@ set depth [expr {[llength $levels] - 1}]
 # cells: one per level so that the arms match; the taps drive the partition's whole clock pin
 set trunk_cell BUFx12f_ASAP7_75t_L
 set tap_cell BUFx24_ASAP7_75t_L
-set top_cell BUFx12f_ASAP7_75t_L
 # arms longer than this get evenly spaced repeaters, the same number on every arm of a level
 set max_segment [expr {int(140 * $dbu)}]
 
@@ -147,13 +146,45 @@ foreach level [dict keys $arm_lengths] {
         [expr {[dict get $arm_lengths $level] / double($dbu)}] [dict get $arm_segments $level]]
 }
 
-# the top's own registers hang on a buffer beside the root; clock_balance.tcl sets its
-# delay once their tree is built
-set top_root [place_clock_buffer clk_top_root $top_cell [expr {$root_x + 2 * $dbu}] [lrange $band_rows $depth end]]
-connect $top_root A $port_net
-set top_net [clock_net clk_top]
-connect $top_root Y $top_net
-foreach iterm $top_loads { $iterm connect $top_net }
+# The top's own registers hang on eight local roots, one beside each tap buffer and fed from
+# the same arm through a small buffer (the arm is held, and the balance below inserts its
+# delay at each root's input), each root taking the registers and clock gates nearest its tap in x. With one root
+# beside the trunk's root, the tree builder grew a single tree along the 1,117 um band, and
+# run T9's merger registers in the east came 94 ps after the partitions' mean latency on
+# global routes, through a chain of buffers that ran east, back west and east again.
+# clock_balance.tcl sets each root's delay once the trees are built.
+set top_cell BUFx12f_ASAP7_75t_L
+set top_nets {}
+set top_roots {}
+foreach tap $taps buffer $drivers {
+    set partition [lindex $tap 2]
+    set feed [place_clock_buffer clk_top_feed_[$partition getName] BUFx4f_ASAP7_75t_L [lindex $tap 0] $band_rows]
+    set arm [[$buffer findITerm A] getNet]
+    $arm setDoNotTouch 0
+    connect $feed A $arm
+    $arm setDoNotTouch 1
+    set feed_net [clock_net clk_top_feed_[$partition getName]_net]
+    connect $feed Y $feed_net
+    $feed setDoNotTouch 1
+    set root [place_clock_buffer clk_top_root_[$partition getName] $top_cell [lindex $tap 0] $band_rows]
+    connect $root A $feed_net
+    set net [clock_net clk_top_[$partition getName]]
+    connect $root Y $net
+    lappend top_nets $net
+    lappend top_roots $root
+}
+foreach iterm $top_loads {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+    set nearest 0
+    for {set index 1} {$index < [llength $taps]} {incr index} {
+        if {abs($x - [lindex $taps $index 0]) < abs($x - [lindex $taps $nearest 0])} { set nearest $index }
+    }
+    $iterm connect [lindex $top_nets $nearest]
+}
+foreach net $top_nets {
+    puts "clock: [expr {[llength [$net getITerms]] - 1}] top loads on [$net getName]"
+}
 
 # The lockup latches ahead of each partition's scan inputs are clocked from that
 # partition's tap, through a buffer beside the tap buffer. On the top's own tree they
@@ -270,7 +301,8 @@ proc gated_nets {net} {
     }
     return $found
 }
-set tree_roots [concat [gated_nets $top_net] [gated_nets [[$block findBTerm pclk] getNet]]]
+set tree_roots [gated_nets [[$block findBTerm pclk] getNet]]
+foreach net $top_nets { lappend tree_roots {*}[gated_nets $net] }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
     -clk_nets $tree_roots]
 puts "clock: trunk [llength $trunk_nets] nets, [llength $tap_nets] taps, [llength $tree_roots] nets for the tree builder"

@@ -67,7 +67,7 @@ global_route -congestion_iterations 30 -allow_congestion \
 estimate_parasitics -global_routing
 report_clock_figures "on global routes"
 
-# load pins from clk_top_root down to a register's clock pin
+# load pins from a local root (clk_top_root_*) down to a register's clock pin
 proc clock_path {iterm} {
     set loads {}
     while {1} {
@@ -77,7 +77,7 @@ proc clock_path {iterm} {
         set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
         if {$input eq "NULL"} { error "clock balance: [$inst getName] is neither a buffer nor a clock gate" }
         set loads [linsert $loads 0 [$inst getName]/[[$input getMTerm] getName]]
-        if {[$inst getName] eq "clk_top_root"} break
+        if {[string match clk_top_root_* [$inst getName]]} break
         set iterm $input
     }
     return $loads
@@ -94,7 +94,7 @@ proc group_means {groups corner} {
 }
 
 # The top's registers are grouped by the clock gate nearest them. A common delay ahead of
-# clk_top_root brings the latest group to the partitions' mean latency at the slow corner,
+# each local root brings its latest group to the partitions' mean latency at the slow corner,
 # and each other group gets its own delay at the top of its branch (above its gate, so that
 # the gate's enable keeps its timing). The tree builder balances gated branches only
 # against themselves, so the common delay alone would leave them apart.
@@ -104,7 +104,7 @@ set groups {}
 set paths {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set path [clock_path [sta::sta_to_db_pin $pin]]
-    if {[lindex $path 0] ne "clk_top_root/A"} continue
+    if {![string match clk_top_root_*/A [lindex $path 0]]} continue
     set gate direct
     foreach load $path {
         if {[string match */CLK $load]} { set gate [file dirname $load] }
@@ -181,8 +181,19 @@ proc balance {anchors groups target corner} {
 }
 
 set means [group_means $groups $slow]
-set latest [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
-balance [dict create common clk_top_root/A] [dict create common [dict get $groups $latest]] $target $slow
+set root_anchors {}
+set root_groups {}
+dict for {key mean} $means {
+    set root [lindex [dict get $paths [lindex [dict get $groups $key] 0]] 0]
+    if {![dict exists $root_groups $root] || $mean > [dict get $means [dict get $root_groups $root]]} {
+        dict set root_groups $root $key
+    }
+}
+dict for {root key} $root_groups {
+    dict set root_anchors $root $root
+    dict set root_groups $root [dict get $groups $key]
+}
+balance $root_anchors $root_groups $target $slow
 balance $anchors $groups $target $slow
 
 # repair on the global routes as well, so that the global route stage starts where this
