@@ -75,6 +75,8 @@ estimate_parasitics -placement
 # Gated leaves of the descriptor spanned up to 64 um with 7 to 14 sinks (run P4: 75 clock
 # pins over the specification's 60 ps at the typical corner, up to 153 ps). The sinks of a
 # leaf longer than 30 um are split into 15 um squares, each behind a buffer at its centre.
+# The span counts the leaf's driver: in run P6 every leaf still over the limit (85 pins, up
+# to 133 ps) had its sinks within 18 um of each other and its driver 31 to 64 um away.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set leaf_sinks {}
@@ -89,6 +91,11 @@ set leaf_buffers 0
 dict for {name sinks} $leaf_sinks {
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
+    set driver [[$block findNet $name] getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [$driver getAvgXY] found x y
+        if {$found} { lappend xs $x; lappend ys $y }
+    }
     set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($units)}]
     if {$span <= 30.0} continue
     set squares {}
