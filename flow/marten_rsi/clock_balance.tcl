@@ -105,7 +105,7 @@ set paths {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
     set path [clock_path [sta::sta_to_db_pin $pin]]
     if {![string match clk_top_root_*/A [lindex $path 0]]} continue
-    set gate direct
+    set gate "direct [file dirname [lindex $path 0]]"
     foreach load $path {
         if {[string match */CLK $load]} { set gate [file dirname $load] }
     }
@@ -133,7 +133,11 @@ dict for {key pins} $groups {
     foreach load $common {
         if {$load ni $others} { set anchor $load; break }
     }
-    if {$anchor eq ""} { error "clock balance: registers under $key share every pin of their branch with others" }
+    # such a group follows its root's common delay only
+    if {$anchor eq ""} {
+        puts "clock balance: registers under $key share every pin of their branch with others, and take their root's delay only"
+        continue
+    }
     dict set anchors $key $anchor
 }
 
@@ -194,7 +198,7 @@ dict for {root key} $root_groups {
     dict set root_groups $root [dict get $groups $key]
 }
 balance $root_anchors $root_groups $target $slow
-balance $anchors $groups $target $slow
+balance $anchors [dict filter $groups script {key pins} { dict exists $anchors $key }] $target $slow
 
 # repair on the global routes as well, so that the global route stage starts where this
 # one ends; the SDC is read again first, since port budgets follow the tree
