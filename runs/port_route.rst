@@ -225,3 +225,57 @@ and was stopped after 70 minutes, beside the top's sign-off run, so that
 the records could land. The leaf split is committed in the tree stage's
 script for the next run; its effect on routed clock-pin slew is not
 measured yet.
+
+P4s: the clock tree in SLVT, on P4's routed database
+----------------------------------------------------
+
+ASAP7's flavours share footprint and pins, so a clock buffer can change
+flavour on a routed database without new wiring. A scratch session on
+S4's sign-off database and SPEF swapped the 599 LVT buffers and inverters
+of the clock nets to SLVT and timed it again (OpenSTA, sign-off's SDC in
+func mode):
+
+.. code-block:: text
+
+   SS  mean register clock latency 348.8 -> 311.7 ps, max 406.6 -> 369.1 ps; setup +32.0 -> +36.7 ps
+   FF  mean register clock latency 208.1 -> 198.1 ps;                          hold  +0.09 -> +0.74 ps
+
+The partition's final stage now does this on the routed database
+(``flow/rsi_port/final_pre.tcl`` with ``flow/common/clock_vt.tcl``, which
+walks the tree from ``clk`` and swaps 674 cells on P4, 708 on P6). P4s is
+P4's routed database through that final stage and its views, in a work
+folder of its own: its slow view's mean register latency is 248.4 ps
+against P4's 280.7 ps, and its LEF is P4's byte for byte. Top run T9
+started on P4s's views.
+
+P6: the leaf split, routed
+--------------------------
+
+Run P6 is the committed flow of ``127950e`` from the tree stage (P5's
+leaf split), with the SLVT final stage of ``44d484d``. The tree stage split
+34 leaves. Global route: setup +9.4 ps, hold +9.8 ps at FF, 3,335 hold
+buffers (5.42% of cell area). Detailed route: 0 violations after 1 h 26
+min on eight threads; 240,815 um of wire. Its views: mean register
+latency 249.4 ps at SS and 172.7 ps at FF (P4s: 248.4 and 172.2), and the
+LEF equals P4's.
+
+``signoff run signoff/rsi_port.toml -j 6 --record`` on P6 (run S6):
+
+.. code-block:: text
+
+   FAIL  clocks       7 of 10 items passed, 431 s
+         fail port_skew/func/SS/clk: 0.056004 ns (at most 0.056), u_descriptor/desc_data[1]$_DFF_P_/CLK at 0.345, mean 0.289; 1 of 1923 port registers over
+         fail slew/func/TT: 133.2 ps (at most 60), u_descriptor/store_data2[15]$_DFF_P_/CLK; 85 of 5008 pins over
+         fail slew/shift/TT: the same
+   SIGNOFF FAIL rsi_port (not signed off): 26 passed; failed: clocks
+
+Every other check passed: setup +34.2 ps, hold +1.2 ps (FF), power 30.08
+mW (estimate, fakeram), drc, lvs, gatesim, mutants and the rest. The
+leaf split did not cure the slew. A scratch session on S6's database
+(clock-pin slew at TT, and each slow pin's net, driver and extent) found
+all 85 pins on eleven gated leaves of the descriptor (``entry0_clk``,
+``entry2_clk``, ``output_clk``) whose 5 to 13 sinks lie within 18 um of
+each other, while the leaf's driver stands 31 to 64 um away: the split
+measured the sinks' span and left them alone. The late port register
+``desc_data[1]`` sits on one of them. The split now counts the driver in
+the span (``flow/rsi_port/post_cts.tcl``; run P7).

@@ -469,3 +469,56 @@ and R3's routed netlist and SPEF for each copy):
 The configuration, time and scan hops between neighbours pass in both
 modes. Target checks on T7 with R3: channels 12.00 um, SLVT 0.34% / 3.41%
 / 0.62%, hold buffers 6.38% / 11.26% (over 10%) / 6.74%.
+
+T8 diagnosis: the tree stage's global route
+-------------------------------------------
+
+Two scratch runs on T8's placement (P4's views, the committed grid):
+
+- Global route of the placed top with the flow's layer adjustments
+  (``global_route -allow_congestion``, 30 congestion iterations): it
+  needed extra iterations and ended without overflow (M2 18.1%, M4 22.0%
+  and M6 4.5% of the derated resources; 408,616 um, against T7's 320,380
+  um, with 5,489 more nets).
+- T8's tree stage again, with the leaves now split from 30 um (41
+  buffers, against T8's 23 from 60 um), stopped after the balance's first
+  global route: no overflow, and no congestion report was written.
+
+The overflow in T8 was therefore marginal and the stage's routes serve
+only as wire estimates for the balance, so the balance's global routes
+now take ``-allow_congestion`` and write any overflow to
+``4_cts_congestion.rpt``; the global route stage still judges it.
+
+T9: P4s's views, the top's clock tree in SLVT, stopped in the tree stage
+------------------------------------------------------------------------
+
+T9 ran the committed top flow of ``44d484d`` on P4s's views (P4 with its
+clock tree in SLVT). The tree stage swaps the trunk, the taps and the
+top's own tree to SLVT after the leaf split (``clock_vt.tcl``; its first
+attempt stopped on ODB-0368, since the trunk buffers are dont_touch, and
+the script now lifts that around the swap). Clock figures at SS:
+
+.. code-block:: text
+
+   after the tree builder   clk pin to tap 338.4 ps; partitions' mean latency 609.3 ps (P4s insertion 291.6 ps)
+   in SLVT                  clk pin to tap 291.0 ps; partitions' mean latency 564.9 ps; top registers 267.3 to 470.6 ps
+   on global routes         clk pin to tap 253.1 ps; partitions' mean latency 528.3 ps; top registers 222.4 to 622.8 ps
+
+On global routes the gate ``u_merger/u_skid7/u_tail_gate/u_icg_clone1``
+(x = 971 um) came 94 ps after the partitions' mean, so the balance, which
+can only add delay, left it there, and repair then stalled at -93.9 ps
+(``u_chain_ends/west_request_fields[35]/SI``) for over an hour. Walking
+its clock path in the database: the top's one root beside the trunk's
+root (x = 557 um) fed a tree that the tree builder grew along the whole
+1,117 um band, east to a buffer at x = 775 um, back west to a leaf buffer
+at x = 662 um, then east again through two repair buffers to the gate.
+T9 was stopped in its tree stage.
+
+The top's registers now hang on eight local roots, one beside each tap
+buffer, each fed from its tap's arm through a ``BUFx4f`` and taking the
+registers and gates nearest that tap in x (``flow/marten_rsi/clock.tcl``);
+the balance puts a common delay ahead of each root and a delay ahead of
+each gate group (``clock_balance.tcl``). The first tree stage of T10
+stopped in the balance, since the ungated registers of all eight roots
+formed one group; they are now grouped per root, and a group with no pin
+of its own takes its root's delay only.
