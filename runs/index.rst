@@ -279,3 +279,43 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - stopped at 1,556
      - not reached
      - :doc:`port_route`
+   * - P4s
+     - rsi_port
+     - P4's routed database, clock tree swapped to SLVT at the final stage; views
+     - +42.2 (slow view)
+     - 0
+     - -1.9 (fast view)
+     - 0
+     - 0 (router)
+     - 4,478.8
+     - :doc:`port_route`
+   * - P6
+     - rsi_port
+     - routed, GDS, views; leaf split by the sinks' span, clock tree in SLVT
+     - +9.4 (global route); +24.9 (slow view)
+     - 0
+     - +9.8 (FF, global route); -4.6 (fast view)
+     - 0
+     - 0 (router)
+     - 4,482.9
+     - :doc:`port_route`
+   * - S6
+     - rsi_port
+     - whole sign-off run on P6 (FAIL on clocks: 85 slow clock pins, one port register)
+     - +34.2
+     - 0
+     - +1.2 (FF)
+     - not applicable
+     - drc pass
+     - 4,482.9
+     - :doc:`port_route`
+   * - T9
+     - marten_rsi
+     - stopped in the tree stage (repair stalled at -93.9 ps), on P4s's views
+     - -93.9 (tree stage)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - :doc:`top_route`
