@@ -319,3 +319,43 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - not run
      - not reached
      - :doc:`top_route`
+   * - P7
+     - rsi_port
+     - routed, GDS, views; leaf split counting the driver, clock tree in SLVT
+     - +8.7 (global route); +22.4 (slow view)
+     - 0
+     - +9.4 (FF, global route); -11.6 (fast view)
+     - 0
+     - 0 (router)
+     - 4,560.3
+     - :doc:`port_route`
+   * - S9
+     - rsi_port
+     - whole sign-off run on P7 (FAIL on clocks: port register skew; slew passes)
+     - +29.4
+     - 0
+     - +0.37 (FF)
+     - not applicable
+     - drc pass
+     - 4,560.3
+     - :doc:`port_route`
+   * - T10
+     - marten_rsi
+     - routed, GDS, on P6's views; local roots for the top's registers
+     - -70.7 (flow, extracted; -69.0 on lane1_ready)
+     - -6,461 (flow)
+     - -1.7 (FF, flow)
+     - 0
+     - 0 (router)
+     - 3,310.4
+     - :doc:`top_route`
+   * - S10
+     - marten_rsi
+     - whole sign-off run on T10
+     - -62.7
+     - -4.95 ns over 174 endpoints
+     - -1.7 (FF)
+     - not applicable
+     - see the record
+     - 3,310.4
+     - :doc:`top_route`

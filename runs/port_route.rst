@@ -279,3 +279,34 @@ each other, while the leaf's driver stands 31 to 64 um away: the split
 measured the sinks' span and left them alone. The late port register
 ``desc_data[1]`` sits on one of them. The split now counts the driver in
 the span (``flow/rsi_port/post_cts.tcl``; run P7).
+
+P7: the leaf split counts the driver
+------------------------------------
+
+Run P7 is the committed partition flow of ``6955c9d`` from the tree stage
+(the span of a leaf now includes its driver), in a work folder of its own
+while the top ran on P6's views. The tree stage split 66 leaves (P6: 34).
+Global route: setup +8.7 ps, hold +9.4 ps at FF, 4,311 hold buffers
+(6.89% of cell area). Detailed route: 0 violations after 1 h 28 min on
+eight threads; 242,750 um of wire. The final stage swapped 740 clock
+cells to SLVT. Its views: mean register latency 264.6 ps at SS (P6:
+249.4 ps) and latest register 337.3 ps (P6: 310.4 ps); the LEF equals
+P4's.
+
+``signoff run signoff/rsi_port.toml -D port_flow=build/flow_p7/rsi_port -j 6
+--record`` (run S9):
+
+.. code-block:: text
+
+   FAIL  clocks       8 of 11 items passed, 999 s
+         fail port_skew/func/SS/clk: 0.067783 ns (at most 0.056), u_descriptor/desc_data[4]$_DFF_P_/CLK at 0.3747, mean 0.3069; 9 of 1923 port registers over
+         fail port_skew/func/TT/clk: 0.059483 ns (at most 0.056), u_descriptor/desc_data[4]$_DFF_P_/CLK at 0.2925, mean 0.233; 8 of 1923 port registers over
+         fail pending/slew/*: nothing fails under the pending row rsi_port:clocks:slew/*: remove the row
+
+The clock-pin slew now passes at every corner, and its pending row is
+removed. The buffers that the split put beside the descriptor's output
+registers made those registers later: ``desc_data[4]`` is 67.8 ps after
+the port registers' mean at SS (56 ps allowed). Next: give the split
+buffers on the descriptor's ``output_clk`` leaves the delay back, by
+driving them from the leaf's driver with a larger cell or by moving the
+driver to the sinks, so that the output registers return to the mean.

@@ -522,3 +522,68 @@ each gate group (``clock_balance.tcl``). The first tree stage of T10
 stopped in the balance, since the ungated registers of all eight roots
 formed one group; they are now grouped per root, and a group with no pin
 of its own takes its root's delay only.
+
+T10: local roots for the top's registers, on P6's views
+-------------------------------------------------------
+
+T10 ran the committed top flow of ``61b24da`` from the placement (T9's,
+which is T8's) on P6's views, in a work folder of its own, with eight
+threads.
+
+.. code-block:: text
+
+   tree stage (35 min)       clk pin to tap 331.2 ps (LVT) -> 284.1 ps (SLVT); 29 leaves split
+   on global routes          tap spread 7.6 ps; partitions' mean latency 530.0 ps; top registers 218.6 to 422.0 ps
+   balance                   8 root delays of 6 to 10 BUFx2; 134 groups at 509.0 to 554.0 ps (target 530.0 ps)
+   after repair              top registers' mean 532.0 ps against the partitions' 530.0 ps at SS (-46.8 ps at FF); 1,594 hold buffers
+   global route (26 min)     no overflow (6.74% of resources; M6 3.91%); tap spread 15.7 ps, u_port2 10 ps after the rest
+   detailed route (49 min)   first pass 10,353 violations, 0 at the end; 379,184 um
+   after extraction          tap spread 10.0 ps (SS), 8.6 ps (FF); clk pin to tap 273.0 ps; top registers' mean 544.9 ps against 547.6 ps
+   final (flow, extracted)   slow setup -70.7 ps (u_port0/scan_en, flow budget only), -69.0 ps on lane1_ready to u_skid7; fast hold -1.7 ps
+                             1,799 hold buffers, 3.96% of the top's cell area (T7: 11.1%)
+
+The local roots removed T9's late branch, and repair converged in the
+tree stage. The trunk's guides hold about 190 um on M1 to M5 (pin access
+at the taps and their feeds), and u_port2's arm came 10 ps late on global
+routes; extracted, the taps spread 10.0 ps.
+
+The worst setup path left is an input port: ``lane1_ready`` has 560 ps of
+external delay, then crosses about 415 um of the north band from the lane
+ports to ``u_merger/u_skid7`` through ten buffers (1,172.8 to 1,618.3 ps at
+SS), and misses by 69 ps in the flow. The skid registers sit beside their
+partitions, so ``lane*_ready`` fans out over the whole strip. The
+descriptor hops into the skids had over 300 ps of setup slack flat in T7,
+so the skid head and tail registers can move toward the lane ports (a
+region at the strip's centre); that is the next change.
+
+T10 flat timing and target checks
+---------------------------------
+
+``make targets TARGETS_STAGE=t10`` with T10's sign-off netlist and
+parasitics (S10) and, for each copy, P6's (S6); ``-k``, two threads:
+
+.. code-block:: text
+
+   check_targets        utilisation 51.5% (P6); channels 12.000 um; SLVT 2.72% / 3.25% / 2.77%;
+                        hold buffers 5.42% / 4.08% / 5.31% (partition / top / flat): PASS
+   slow func   clock    insertion delay 611.9 ps (FAIL), skew over registers 115.8 ps (FAIL), tap arrival spread 9.8 ps
+   slow shift  clock    insertion delay 600.4 ps (FAIL), skew over registers 102.8 ps (FAIL), tap arrival spread 9.8 ps
+   fast func   clock    insertion delay 422.7 ps, skew 85.2 ps, tap arrival spread 8.3 ps
+   slow func   timing   worst setup -17.3 ps (u_port7/scan_lockup_0 to scan_out[0]),
+                        worst hold -27.0 ps (u_port5 desc_data[111] to u_merger/u_skid5/tail_data[111]);
+                        desc u_port0..7 -> merger hold -18.7, -22.8, -13.6, -15.2, -19.1, -27.0, -9.5, -1.8 ps (FAIL);
+                        configuration, time and scan hops and neighbour hold pass
+   slow shift  timing   worst setup +919.4 ps, worst hold +21.5 ps
+   fast func   timing   worst setup +84.9 ps, worst hold -27.5 ps (scan_in[3] to u_port0/u_time_hop/time_held[60]/SI);
+                        desc u_port1, u_port2, u_port5 -> merger hold -1.1, -0.0, -11.1 ps (FAIL)
+
+Against T7 with R3, the tap spread passes (18.2 -> 9.8 ps), the top's
+hold-buffer share passes (11.26% -> 4.08%), and insertion (634.0 ->
+611.9 ps) and skew (108.0 -> 115.8 ps) still miss at SS. The descriptor
+hops miss hold flat at SS, where the top's own analysis on P6's views
+read +12.5 ps hold at SS, so the views give the descriptor outputs a
+later earliest arrival than the flat netlist does. The descriptor's output
+registers are also the ones that S6 and S9 find away from the port
+registers' mean; whether that explains the difference is not yet
+diagnosed.
+The fast shift run had not finished when this was written.

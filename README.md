@@ -12,42 +12,50 @@ lanes to the host queue engine.
 
 ![marten_rsi placed](runs/marten_rsi_place.png)
 
-The design is **not signed off**. Both levels are routed to GDS. The
-partition at the outline for 52% (run P4) has had a whole `signoff` run
-that ends OPEN: 27 checks pass and one item stays in `signoff/pending`
-(clock-pin slew, 75 pins over 60 ps at the typical corner). The top has
-had a whole `signoff` run on the earlier partition R3 (run T7), which
-failed: 21 checks pass, and it misses setup (-74.4 ps on the lane ready
-paths), hold, clock-pin slew, two data slews and drc (supply via stacks
-and short pins), besides configuration items since fixed. A top run on P4
-with the second merger change (T8) stopped in its tree stage on global
-route congestion (runs/top_route.rst).
+The design is **not signed off**. Both levels are routed to GDS from the
+current RTL. The partition (run P7, the committed flow) has had a whole
+`signoff` run (S9) that fails one check: nine port registers of the
+descriptor are up to 67.8 ps from the port registers' mean clock at SS
+(56 ps allowed); its clock-pin slew, open since P4, now passes. The top
+on the previous partition P6 (run T10) has had a whole `signoff` run
+(S10) that fails setup on the lane ready inputs (-62.7 ps), hold by
+1.7 ps at FF, ten data slews (0.3234 ns against 0.32), four lockup clock
+pins over 60 ps, and the LEF comparison of the partition (implant
+obstructions), with the results listed in runs/top_route.rst. Flat, T10
+with P6 misses the insertion delay by 11.9 ps and the register skew by
+15.8 ps at SS; tap spread, hold-buffer share, SLVT share, channels and
+utilisation pass.
 
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
 ![rsi_port routed](runs/rsi_port_route.png)
 
+The pictures are drawn from the GDS of T10 (top) and P7 (partition) by
+`flow/common/gds_image.py`.
+
 ## Targets
 
 Slacks and power rest on the fakeram SRAM models and are estimates. Run
-names refer to [runs/index.rst](runs/index.rst). P4 and S4 come from commit
-`0ae1bdd`. T7 ran on the RTL and flow of `66a65c4` (the first merger
-change) with R3's partition views, and its final stage on `0ae1bdd`.
+names refer to [runs/index.rst](runs/index.rst). P7 and S9 come from the
+partition flow of commit `6955c9d`; T10 and S10 from the top flow of
+`61b24da` on P6's views (P6: partition flow of `127950e` with the final
+stage of `44d484d`). Flat figures are `make targets` on S10's netlist and
+parasitics with S6's for each partition copy (P6).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S4 |
+| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S9 |
 | Latency, last beat in to descriptor out | at most 10 cycles | 9 | same run |
-| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +32.0 ps; marten_rsi: -74.4 ps on `lane0_ready` to the skid head registers (752 endpoints); flat (T7 with R3): -51.7 ps | S4, T7 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +0.09 ps; marten_rsi: -16.6 ps at FF (`scan_in[3]` to `u_port0`); flat (T7 with R3): -30.9 ps | S4, T7 |
-| Partition utilisation | 52% (within 2 points) | 51.4% routed (cells 4,478.8, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core) | P4 |
-| Top channels | at most 12 um | 12.00 um | T7, `make targets` |
-| SLVT share of cells | at most 25% | 0.34% rsi_port (R3), 3.41% marten_rsi, 0.62% flat | T7 with R3 |
-| Insertion delay | at most 600 ps | 634.0 ps flat at SS: missed | T7 with R3, flat clock report |
-| Skew over all registers | at most 100 ps | 108.0 ps flat at SS: missed (97.5 ps at FF) | same |
-| Tap arrival spread, both corners | within 15 ps | 18.2 ps (SS) and 16.5 ps (FF) flat: missed; within 4 ps on global routes | same |
-| Hold buffers | under 10% of cell area | 5.40% rsi_port at global route (P4), 11.26% marten_rsi (missed), 6.74% flat | P4, T7 |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone and the top alone pass sign-off's ir (S4, T7). Flat on the T6 placement with each copy at 29.17 mW: 3.09% (VDD) with T7's M8 grid, 2.21% with M8 straps of 0.6 um at 2.5 um | `make flat-ir` |
+| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +29.4 ps (P7), +34.2 ps (P6); marten_rsi: -62.7 ps on `lane1_ready` to the skid head registers (174 endpoints); flat: -17.3 ps (`u_port7` scan lockup to `scan_out[0]`) | S9, S6, S10, flat T10 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +0.37 ps (P7), +1.2 ps (P6); marten_rsi: -1.7 ps at FF (skid4 tail to head scan inputs, 9 endpoints); flat: -27.0 ps at SS (`u_port5` `desc_data[111]` to the skid5 tail) | S9, S6, S10, flat T10 |
+| Partition utilisation | 52% (within 2 points) | 51.5% routed (cells 4,482.9, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core); P7: 51.9% from S9's cell area of 4,560.3 um2 | P6, `make targets`; S9 |
+| Top channels | at most 12 um | 12.00 um | T10, `make targets` |
+| SLVT share of cells | at most 25% | 2.72% rsi_port, 3.25% marten_rsi, 2.77% flat | P6, T10 |
+| Insertion delay | at most 600 ps | 611.9 ps flat at SS in func mode (600.4 ps in shift): missed | flat clock report, T10 with P6 |
+| Skew over all registers | at most 100 ps | 115.8 ps flat at SS in func mode (102.8 ps in shift, 85.2 ps at FF): missed | same |
+| Tap arrival spread, both corners | within 15 ps | 9.8 ps (SS), 8.3 ps (FF) flat | same |
+| Hold buffers | under 10% of cell area | 5.42% rsi_port (P6), 4.08% marten_rsi, 5.31% flat | P6, T10 |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone and the top alone pass sign-off's ir (S9, S10). Flat on the T6 placement with each copy at 29.17 mW: 3.09% (VDD) with T7's M8 grid, 2.21% with M8 straps of 0.6 um at 2.5 um | `make flat-ir` |
 
 ## Status
 
@@ -56,9 +64,8 @@ of both levels, the self-checking testbench (passing at both levels in
 `signoff`), 100% line and branch coverage in CI, mutants, the four-state
 reset check, the constraints of both levels in both modes, the scan shift
 simulation of every chain of both levels (the partition's in CI), the
-partition at 51.4% utilisation routed to GDS with a whole `signoff` run
-that is OPEN on one item (S4), and a whole `signoff` run of the routed
-top (T7) with flat timing and the target checks.
+both levels routed to GDS from the current RTL with whole `signoff` runs
+(partition P7: S9; top T10: S10), flat timing and the target checks.
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Four changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -74,43 +81,41 @@ report, a review or a failing test, recorded in `runs/`.
 Outline for 52% utilisation: the partition's core width allows for the
 growth of its cell area from the floorplan to routing measured in R3
 (13.6%). P4 came out at 125.28 x 157.68 um of core (19,754.2 um2), die
-126.14 x 162.00 um, and 51.4% after routing. The top strip that follows
-with 12 um channels and bands is 8 x 126.14 + 9 x 12 um = 1,117.1 um by
-179.28 um; it has not been built yet (run T8 stopped, below).
+126.14 x 162.00 um, and 51.4% after routing (P6 51.5%, P7 51.9%). The
+top strip that follows with 12 um channels and bands is 8 x 126.14 + 9 x
+12 um = 1,117.15 um by 179.28 um, built and routed in run T10.
 
 Open:
 
-- Partition: clock-pin slew on the descriptor's gated leaves (75 pins
-  over 60 ps at TT, worst 152.6 ps, pending). The tree stage now splits
-  leaves longer than 30 um (34 leaves in run P5), but P5 was stopped in
-  detailed route, so the committed partition flow is one step past P4 and
-  its routed effect is not measured (`runs/port_route.rst`).
-- Top on P4 (T8): its tree stage stopped on global route congestion
-  (GRT-0116) with the second merger change and the 2.4 um M8 grid; the
-  cause is open.
-- Top, from T7's sign-off: setup on `lane*_ready` (-74.4 ps, addressed in
-  the RTL by the second merger change, not yet routed), hold at FF on two
-  scan inputs (-16.6 ps), 32 clock pins over 60 ps (86 ps; the leaf split
-  now starts at 30 um), one port register 62 ps from the mean (56 allowed),
-  two data slews in the APB side (0.353 ns), and drc on the supply via
-  stacks (84,049 V6 spacing and 1,651 M6 width markers in 386 of 1,926
-  windows) and on short pins (4), for which `flow/marten_rsi/pdn_vias.tcl`
-  and the longer pins are in the flow but not yet in a routed top. The
-  rtl check was not run again after the equiv setting.
-- Flat, T7 with R3: setup -51.7 ps, hold -30.9 ps, insertion delay 634 ps,
-  skew 108 ps and tap spread 18.2 ps (SS), all over their targets. The
-  tap spread comes from the detailed route of the H-tree's arms (within
-  4 ps on global routes). Hold buffers at the top are 11.3% of its cell
-  area.
+- Partition (P7, S9): nine port registers of the descriptor are up to
+  67.8 ps from the port registers' mean clock at SS (56 ps allowed). The
+  leaf split that cured the clock-pin slew put a buffer ahead of the
+  descriptor's output registers (`runs/port_route.rst`).
+- Top (T10, S10): setup -62.7 ps at SS from `lane1_ready` to the far skid
+  registers, which sit beside their partitions, so the lane ready inputs
+  cross up to 415 um of the band after 560 ps of external delay; hold
+  -1.7 ps at FF inside the skid (9 endpoints); ten data slews of up to
+  0.3234 ns (0.32 allowed) in the lane grant logic; four lockup-latch
+  clock pins at 74.2 ps (60 allowed); and the partition's LEF: the top is
+  placed against the placed partition's abstract, which has no SLVT
+  implant obstructions, while the routed views, with the clock tree in
+  SLVT, have them. T10 was built on P6's views, so its `levels` check
+  cannot pass until the top is rebuilt on the partition run that passes.
+- Flat, T10 with P6: insertion delay 611.9 ps and register skew 115.8 ps
+  at SS (limits 600 and 100 ps), setup -17.3 ps (a partition's scan
+  lockup to `scan_out[0]`), hold -27.0 ps at SS (`u_port5`'s descriptor
+  to the skid5 tail registers), against +1.2 ps hold inside the partition
+  alone.
 - The routed-database ECO (`make flow-port-eco`) is still a trial; the
-  flow now closes what it was written for except the clock-pin slew.
+  small hold, slew and lockup misses above are its first candidates.
 
 Known weaknesses: mutant survivors in the top's draw (the first flop of
 the APB side's busy synchroniser losing its reset, seen only in a
 `TOP_STATUS` read in the first `pclk` cycle after the APB reset) and in
 the partition's draw (`~in_sop` stuck at 1 in the parser's beat count, one
 bit of a SEC-DED syndrome constant, the octet bypass's match stuck at 1,
-and `inject_taken` stuck at 0 in the error injection); each needs a bench
+`inject_taken` stuck at 0 in the error injection, and `output_free`
+stuck at 0 in the descriptor's accept); each needs a bench
 run that reaches it. Table writes that land between the probes of one
 frame, and the wrap of the 32-bit event counts, are not checked by the
 bench.
