@@ -351,11 +351,11 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - :doc:`top_route`
    * - S10
      - marten_rsi
-     - whole sign-off run on T10
+     - whole sign-off run on T10 (FAIL, 23 passed)
      - -62.7
      - -4.95 ns over 174 endpoints
      - -1.7 (FF)
      - not applicable
-     - see the record
+     - drc FAIL: M6.W.3, M7.AUX.3
      - 3,310.4
      - :doc:`top_route`

@@ -586,4 +586,39 @@ later earliest arrival than the flat netlist does. The descriptor's output
 registers are also the ones that S6 and S9 find away from the port
 registers' mean; whether that explains the difference is not yet
 diagnosed.
-The fast shift run had not finished when this was written.
+The fast shift run: worst setup +1,015.5 ps, worst hold -15.0 ps (``scan_in[3]``
+to ``u_port0/u_time_hop/time_held[60]/SI``, the scan port hop into
+``u_port0``).
+
+S10: whole sign-off run on T10
+------------------------------
+
+``signoff run signoff/marten_rsi.toml -D top_flow=build/flow_t10/marten_rsi
+-D port_views=build/flow/rsi_port/views -j 9 --record`` (70 min, drc 4,215 s
+on 404 of 2,016 windows):
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 10 pins over; worst u_merger/u_lane0/u_grant_data/_1227_/B 0.3234 ns (at most 0.32)
+   FAIL  slack        fail setup/func/SS: -0.062674 ns, lane1_ready to u_merger/u_skid7/head_data[87]$_DFF_P_/D; 174 of 7697 endpoints miss, by 4.952 ns in all
+                      fail hold/func/FF and hold/shift/FF: -0.001682 ns, u_merger/u_skid4/tail_data[34] to u_merger/u_skid4/head_data[29]/SI; 9 of 7647 endpoints miss
+   FAIL  macros       fail lef/rsi_port: 2 differences from the LEF that the layout was made with: the obstructions on SLVTN, the obstructions on SLVTP
+   FAIL  clocks       fail slew/func/TT and slew/shift/TT: 74.209 ps (at most 60), scan_lockup_4_0/CLK; 4 of 2667 pins over
+   FAIL  drc          fail rule/M6.W.3: 103 of 'M6 vertical width may not be an even integer multiple of its minimum width' at (61.27, 6.66) ...
+                      fail rule/M7.AUX.3: 21349 of 'M7 may not bend' at (740.52, 169.48) ...
+   FAIL  levels       fail rsi_port: no run of its own has judged this GDS
+   SIGNOFF FAIL marten_rsi (not signed off): 23 passed; failed: macros, drc, slack, clocks, electrical, levels
+
+Passed: lock, size, placement, structure, grid, design, equiv, rtl,
+parasitics, corners, crossings (8 groups), bench, constrained,
+exceptions, sdc, power (3.55 mW for the top's own cells, estimate),
+gatesim, coverage, routing, ir (bump sources), mutants (one survivor in
+the all draw, the APB side's synchroniser reset), lvs and goals. Against
+S7 (T7), the port register skew, the hold at ``scan_in[3]`` and the three
+drc classes of the old grid (V6.S.1-2-3, M6.W.2, M5.W.5) are gone. The
+two new drc classes are not yet diagnosed: the M6 markers sit near the
+south edge, and the M7 markers along the north band, where the trunk and
+the top's own wiring run. The macros item follows from the SLVT swap: the
+top was placed against the placed partition's abstract, which has no
+SLVT implant, while the routed views have it. ``levels`` fails because
+the partition's own whole run (S9) judged P7, and T10 merges P6.

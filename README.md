@@ -18,10 +18,12 @@ current RTL. The partition (run P7, the committed flow) has had a whole
 descriptor are up to 67.8 ps from the port registers' mean clock at SS
 (56 ps allowed); its clock-pin slew, open since P4, now passes. The top
 on the previous partition P6 (run T10) has had a whole `signoff` run
-(S10) that fails setup on the lane ready inputs (-62.7 ps), hold by
-1.7 ps at FF, ten data slews (0.3234 ns against 0.32), four lockup clock
-pins over 60 ps, and the LEF comparison of the partition (implant
-obstructions), with the results listed in runs/top_route.rst. Flat, T10
+(S10) that fails with 23 checks passed: setup on the lane ready inputs
+(-62.7 ps), hold by 1.7 ps at FF, ten data slews (0.3234 ns against
+0.32), four lockup clock pins over 60 ps, the LEF comparison of the
+partition (implant obstructions), two drc classes (M6.W.3, 103 markers;
+M7.AUX.3, 21,349), and levels (T10 merges P6, the partition run judged
+P7), as listed in runs/top_route.rst. Flat, T10
 with P6 misses the insertion delay by 11.9 ps and the register skew by
 15.8 ps at SS; tap spread, hold-buffer share, SLVT share, channels and
 utilisation pass.
@@ -99,8 +101,11 @@ Open:
   clock pins at 74.2 ps (60 allowed); and the partition's LEF: the top is
   placed against the placed partition's abstract, which has no SLVT
   implant obstructions, while the routed views, with the clock tree in
-  SLVT, have them. T10 was built on P6's views, so its `levels` check
-  cannot pass until the top is rebuilt on the partition run that passes.
+  SLVT, have them. Drc: M6.W.3 (103 markers near the south edge) and
+  M7.AUX.3 (21,349 markers, M7 bends along the north band), not yet
+  diagnosed; the old grid's V6, M6 width and M5 classes are gone. T10
+  was built on P6's views, so its `levels` check cannot pass until the
+  top is rebuilt on the partition run that passes.
 - Flat, T10 with P6: insertion delay 611.9 ps and register skew 115.8 ps
   at SS (limits 600 and 100 ps), setup -17.3 ps (a partition's scan
   lockup to `scan_out[0]`), hold -27.0 ps at SS (`u_port5`'s descriptor
