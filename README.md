@@ -107,10 +107,11 @@ Open:
   was built on P6's views, so its `levels` check cannot pass until the
   top is rebuilt on the partition run that passes.
 - Flat, T10 with P6: insertion delay 611.9 ps and register skew 115.8 ps
-  at SS (limits 600 and 100 ps), setup -17.3 ps (a partition's scan
-  lockup to `scan_out[0]`), hold -27.0 ps at SS (`u_port5`'s descriptor
-  to the skid5 tail registers), against +1.2 ps hold inside the partition
-  alone.
+  at SS (limits 600 and 100 ps); setup -17.3 ps (a partition's scan
+  lockup to `scan_out[0]`); hold -27.0 ps at SS on the descriptor hops
+  into the skids, where the top's own analysis on the views reads
+  +12.5 ps (not yet diagnosed), and -27.5 ps at FF from `scan_in[3]` into
+  `u_port0`.
 - The routed-database ECO (`make flow-port-eco`) is still a trial; the
   small hold, slew and lockup misses above are its first candidates.
 
