@@ -73,10 +73,16 @@ estimate_parasitics -placement
 
 # long leaves
 # Gated leaves of the descriptor spanned up to 64 um with 7 to 14 sinks (run P4: 75 clock
-# pins over the specification's 60 ps at the typical corner, up to 153 ps). The sinks of a
-# leaf longer than 30 um are split into 15 um squares, each behind a buffer at its centre.
-# The span counts the leaf's driver: in run P6 every leaf still over the limit (85 pins, up
-# to 133 ps) had its sinks within 18 um of each other and its driver 31 to 64 um away.
+# pins over the specification's 60 ps at the typical corner, up to 153 ps). The span counts
+# the leaf's driver: in run P6 every leaf still over the limit (85 pins, up to 133 ps) had its
+# sinks within 18 um of each other and its driver 31 to 64 um away.
+# Run P7 put a buffer at the centre of each 15 um square of sinks below the driver. Slew then
+# passed, but the extra stage made nine descriptor output registers up to 67.8 ps later than
+# the port registers' mean at SS (56 allowed). So a leaf driven by a tree buffer now keeps its
+# stage count: the buffer moves to the centre of its largest square of sinks, and each other
+# square gets a copy of it on the same input net, at its own centre. A leaf whose driver is no
+# buffer (a clock gate), or that has loads other than registers and the tree builder's dummy
+# loads, still gets the buffers of run P7.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set leaf_sinks {}
@@ -88,10 +94,13 @@ foreach pin [all_registers -clock_pins] {
     dict lappend leaf_sinks [$net getName] [list $pin $x $y]
 }
 set leaf_buffers 0
+set leaf_moves 0
+set leaf_copies 0
 dict for {name sinks} $leaf_sinks {
+    set leaf [$block findNet $name]
     set xs [lmap sink $sinks { lindex $sink 1 }]
     set ys [lmap sink $sinks { lindex $sink 2 }]
-    set driver [[$block findNet $name] getFirstOutput]
+    set driver [$leaf getFirstOutput]
     if {$driver ne "NULL"} {
         lassign [$driver getAvgXY] found x y
         if {$found} { lappend xs $x; lappend ys $y }
@@ -102,20 +111,68 @@ dict for {name sinks} $leaf_sinks {
     foreach sink $sinks {
         dict lappend squares "[expr {int([lindex $sink 1] / $units / 15.0)}] [expr {int([lindex $sink 2] / $units / 15.0)}]" $sink
     }
-    dict for {square members} $squares {
-        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] / double($units)}]
-        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] / double($units)}]
-        insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap member $members { lindex $member 0 }] \
-            -location [list $x $y] -buffer_name clk_leaf -net_name clk_leaf_net
-        incr leaf_buffers
+    # largest square first
+    set groups [lsort -integer -decreasing -index 0 [lmap {square members} $squares { list [llength $members] $members }]]
+    set tree_buffer 0
+    if {$driver ne "NULL"} {
+        set driver_inst [$driver getInst]
+        set input [$driver_inst findITerm A]
+        # the tree builder's dummy loads (clkload*) go with the buffer
+        set dummies {}
+        set loads 0
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend dummies [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {[string match BUF* [[$driver_inst getMaster] getName]] && $input ne "NULL" && [$input getNet] ne "NULL"
+            && $loads == [llength $sinks]} {
+            set tree_buffer 1
+        }
+    }
+    set index 0
+    foreach group $groups {
+        set members [lindex $group 1]
+        set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+        if {!$tree_buffer} {
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins [lmap member $members { lindex $member 0 }] \
+                -location [list [expr {$x / double($units)}] [expr {$y / double($units)}]] -buffer_name clk_leaf -net_name clk_leaf_net
+            incr leaf_buffers
+        } elseif {$index == 0} {
+            foreach inst [concat [list $driver_inst] $dummies] {
+                $inst setLocation [expr {int($x)}] [expr {int($y)}]
+                $inst setPlacementStatus PLACED
+            }
+            incr leaf_moves
+        } else {
+            set copy [odb::dbInst_create $block [$driver_inst getMaster] "[$driver_inst getName]_copy$index"]
+            set copy_net [odb::dbNet_create $block "${name}_copy$index"]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect [$input getNet]
+            [$copy findITerm Y] connect $copy_net
+            foreach member $members {
+                set pin [sta::sta_to_db_pin [lindex $member 0]]
+                $pin disconnect
+                $pin connect $copy_net
+            }
+            $copy setLocation [expr {int($x)}] [expr {int($y)}]
+            $copy setPlacementStatus PLACED
+            incr leaf_copies
+        }
+        incr index
     }
 }
 foreach net [$block getNets] {
     if {[string match clk_leaf_net* [$net getName]]} { $net setSigType CLOCK }
 }
+global_connect
 detailed_placement
 estimate_parasitics -placement
-puts "clock: $leaf_buffers buffers on leaves longer than 30 um"
+puts "clock: leaves longer than 30 um: $leaf_moves tree buffers moved to their sinks, $leaf_copies copies beside them, $leaf_buffers buffers below clock gates"
 set latencies {}
 foreach pin [sta::all_registers -clock_pins -edge_triggered] {
     if {[string match fakeram* [get_property [$pin instance] ref_name]]} continue
