@@ -28,6 +28,28 @@ if {![string match {[4-6]_*} $::env(ABSTRACT_STAGE)]} {
     puts -nonewline $channel $text
     close $channel
 }
+# The routed block's clock tree is swapped to SLVT at its final stage (clock_vt.tcl), so its
+# LEF gains obstructions on the SLVT implant layers, which the placed block lacks. The top is
+# placed against this abstract and carries its master to the end (run T10's sign-off found the
+# two differ), so the abstract names every implant layer that the routed block will use, over
+# the same outline as the implant layers that it has.
 if {$::env(ABSTRACT_CORNER) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+    set lef $::env(ABSTRACT_DIR)/$::env(DESIGN_NAME).lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    set channel [open $lef]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\n(\s*)LAYER LVTN ;\n(\s*RECT [^\n]*\n)} $text -> indent rect]} {
+        error "abstract: no LVTN obstruction in $lef"
+    }
+    if {[string first "LAYER SLVTN ;" $text] < 0} {
+        set text [regsub {(\n\s*LAYER RVTP ;\n\s*RECT [^\n]*\n)} $text \
+            "\\1${indent}LAYER SLVTN ;\n$rect${indent}LAYER SLVTP ;\n$rect"]
+    }
+    foreach layer {SLVTN SLVTP} {
+        if {[string first "LAYER $layer ;" $text] < 0} { error "abstract: no $layer obstruction added to $lef" }
+    }
+    set channel [open $lef w]
+    puts -nonewline $channel $text
+    close $channel
 }
