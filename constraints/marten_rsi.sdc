@@ -26,6 +26,24 @@ if {[llength $rams]} {
     set_timing_derate -late 1.10 -cell_delay $rams
 }
 
+# the partitions' timing views
+# A partition's Liberty view has one arc a path, written without the derates above: the
+# latest arrival at each output (write_timing_model keeps only the late one) and the largest
+# hold margin at each input. In run P6 the earliest arrival from a register at an output, with
+# the derates, was 0.841 of its arc at SS (cfg_out_req[35]) and 0.887 at FF (desc_valid), and
+# flat, the descriptor hops into the skids missed hold by up to 27.0 ps at SS while the views
+# read +12.5 ps; scan_in[3]'s hold margin at u_port0 was 31 ps (18%) larger flat than its arc
+# at FF (run T10). Where the partitions are read by their views, their arcs are therefore
+# derated early to 0.80 and their hold margins raised by 20%; the top's tree stage checks the
+# first against each view's own figure (flow/marten_rsi/view_derate.tcl). Read flat, the
+# pattern names hierarchical instances, which the filter leaves out, and the cells inside
+# keep the derates above.
+set partition_views [get_cells -quiet -filter "is_hierarchical == 0" u_port?]
+if {[llength $partition_views]} {
+    set_timing_derate -early 0.80 -cell_delay $partition_views
+    set_timing_derate -early 1.20 -cell_check $partition_views
+}
+
 # scan enable
 # shift mode holds every scan mux on the chain and every clock gate open
 # functional mode holds every scan mux on the data input

@@ -4,7 +4,7 @@
 # and reads the routed partition's views from the clock tree on: LEF, Liberty at both
 # corners and GDS. PORT_TOP_VIEWS may point at another set of views for a trial.
 PORT_TOP_VIEWS ?= $(PORT_VIEWS)
-TOP_VIEW_FILES = $(addprefix $(PORT_TOP_VIEWS)/,rsi_port.lef rsi_port_slow.lib rsi_port_fast.lib 6_final.gds)
+TOP_VIEW_FILES = $(addprefix $(PORT_TOP_VIEWS)/,rsi_port.lef rsi_port_slow.lib rsi_port_fast.lib rsi_port_slow.timing.txt rsi_port_fast.timing.txt 6_final.gds)
 TOP_VIEWS_STAMP = $(if $(filter $(PORT_VIEWS),$(PORT_TOP_VIEWS)),$(PORT_STAMPS)/views.$(PORT_VIEWS_KEY))
 
 # both corners are repaired from the clock tree on, each with the partition's own view;
@@ -12,6 +12,8 @@ TOP_VIEWS_STAMP = $(if $(filter $(PORT_VIEWS),$(PORT_TOP_VIEWS)),$(PORT_STAMPS)/
 # PORT_ABSTRACT, which config.mk reads, and not as ADDITIONAL_LEFS on the command line:
 # there that overrides the platform's own additions (the RVT and SLVT LEFs), and the GDS
 # merge then placed every flipped RVT or SLVT cell a row off (run T6, lvs).
+# Run T10 left ten slews 1% over the limit after routing and a hold miss of 1.7 ps at FF, so
+# repair aims 30% under the slew limit and 15 ps over hold.
 TOP_LATE_SETTINGS = PRE_CTS_TCL=$(FLOW_DIR)/marten_rsi/pre_cts.tcl \
 	POST_CTS_TCL=$(FLOW_DIR)/marten_rsi/clock_balance.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/marten_rsi/grt_report.tcl \
@@ -22,13 +24,13 @@ TOP_LATE_SETTINGS = PRE_CTS_TCL=$(FLOW_DIR)/marten_rsi/pre_cts.tcl \
 	'FAST_LIB_FILES=$$(BC_NLDM_LIB_FILES) $(PORT_TOP_VIEWS)/rsi_port_fast.lib' \
 	PORT_ABSTRACT=$(PORT_TOP_VIEWS) \
 	ADDITIONAL_GDS=$(PORT_TOP_VIEWS)/6_final.gds 'GDS_ALLOW_EMPTY=fakeram.*' \
-	SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=10 SLEW_MARGIN=20
+	SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=15 SLEW_MARGIN=30
 TOP_LATE_ORFS = $(TOP_ORFS) $(TOP_LATE_SETTINGS)
 
 # The views' content enters the keys, so the stages run in a second make once the views
 # exist: on a clean checkout the first make builds them, and their content is not known
 # while it reads this file.
-TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl scan_enable.tcl clock.tcl clock_figures.tcl clock_balance.tcl) $(FLOW_DIR)/common/clock_vt.tcl \
+TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl view_derate.tcl scan_enable.tcl clock.tcl clock_figures.tcl clock_balance.tcl) $(FLOW_DIR)/common/clock_vt.tcl \
 	$(wildcard $(TOP_VIEW_FILES)),$(TOP_PLACE_KEY) $(subst ',,$(TOP_LATE_SETTINGS)))
 TOP_GRT_KEY := $(call hash,$(FLOW_DIR)/marten_rsi/grt_report.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call hash,,$(TOP_GRT_KEY))

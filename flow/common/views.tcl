@@ -42,6 +42,35 @@ report_checks -path_delay min -group_path_count 5 -digits 1 >> $prefix.timing.tx
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $prefix.timing.txt
 puts [exec head -2 $prefix.timing.txt]
 
+# The view keeps one arc a path: the latest arrival at each output, without derates. The
+# earliest arrival over it, for paths from the block's registers, is what a parent's early
+# derate on the view must stay under (the top's tree stage reads this line).
+proc output_arrivals {min_max} {
+    set result {}
+    foreach path_end [find_timing_paths -from [all_registers -clock_pins] -to [all_outputs] -path_delay $min_max \
+            -group_path_count 100000 -endpoint_path_count 1] {
+        dict set result [get_full_name [get_property $path_end endpoint]] [$path_end data_arrival_time]
+    }
+    return $result
+}
+set early [output_arrivals min]
+unset_timing_derate
+set late [output_arrivals max]
+set ratio ""
+dict for {port arrival} $early {
+    if {![dict exists $late $port] || [dict get $late $port] <= 0} continue
+    set value [expr {$arrival / [dict get $late $port]}]
+    if {$ratio eq "" || $value < $ratio} {
+        set ratio $value
+        set ratio_port $port
+    }
+}
+if {$ratio eq ""} { error "views: no register-to-output path at $corner" }
+set report [open $prefix.timing.txt a]
+puts $report [format "%s: outputs from registers, earliest over latest arrival %.3f (%s; %d outputs)" \
+    $corner $ratio $ratio_port [dict size $early]]
+close $report
+
 # the view's arcs count from the block's clock pin
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${name}_$corner $prefix.lib
