@@ -13,6 +13,8 @@ foreach via [[ord::get_db_block] getVias] {
     set cut_layer [[$params getCutLayer] getName]
     if {$cut_layer ni {V5 V6}} continue
     set before [list [$params getNumCutRows] [$params getNumCutCols] [$params getXCutSpacing] [$params getYCutSpacing]]
+    set m7_height [expr {[$params getNumCutRows] * ([$params getYCutSize] + [$params getYCutSpacing]) \
+        - [$params getYCutSpacing] + 2 * [$params getYTopEnclosure]}]
 
     if {$cut_layer eq "V6"} {
         foreach axis {X Y} count {Cols Rows} bottom {XBottomEnclosure YBottomEnclosure} top {XTopEnclosure YTopEnclosure} {
@@ -40,7 +42,11 @@ foreach via [[ord::get_db_block] getVias] {
     if {$cut_layer eq "V5"} {
         $params setYBottomEnclosure [expr {min([$params getYBottomEnclosure], $enclosure)}]
     } else {
-        $params setYTopEnclosure [expr {min([$params getYTopEnclosure], $enclosure)}]
+        # The M7 pad keeps the height that pdngen gave it, which covers the V7 column above.
+        # Cut to the M6 pad's enclosure it was 560 nm under a 578 nm V7 column, and every
+        # stack's M7 bent around the column's ends (M7.AUX.3, 117,360 markers on T10).
+        set cuts [expr {$rows * $cut + ($rows - 1) * $gap}]
+        $params setYTopEnclosure [expr {($m7_height - $cuts + 1) / 2}]
     }
 
     if {$before ne [list [$params getNumCutRows] [$params getNumCutCols] [$params getXCutSpacing] [$params getYCutSpacing]]} {
@@ -49,3 +55,26 @@ foreach via [[ord::get_db_block] getVias] {
     }
 }
 puts "pdn vias: $rebuilt V5 and V6 arrays rebuilt"
+
+# M6 may not be an even multiple of its 32 nm width high (M6.W.3). The stacks on the lowest
+# M8 strap meet only 0.4 um of the partitions' M5 pins, and their M6 fill came out 384 nm
+# high, so such a fill is grown to the next odd multiple (416 nm, a width of the layer's table).
+set m6 [[ord::get_db_tech] findLayer M6]
+set step [$m6 getWidth]
+set grown 0
+foreach net {VDD VSS} {
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        set fills {}
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $m6 || [$box getWireShapeType] ne "DRCFILL"} continue
+            if {[$box getDY] % (2 * $step) == 0} { lappend fills $box }
+        }
+        foreach box $fills {
+            odb::dbSBox_create $swire $m6 [$box xMin] [expr {[$box yMin] - $step / 2}] \
+                [$box xMax] [expr {[$box yMax] + $step / 2}] DRCFILL
+            odb::dbSBox_destroy $box
+            incr grown
+        }
+    }
+}
+puts "pdn vias: $grown M6 fills grown to an odd multiple of the width"
