@@ -214,9 +214,29 @@ foreach tap $taps buffer $drivers {
     $arm setDoNotTouch 1
     set net [clock_net clk_lockup_[$partition getName]_net]
     connect $lockup Y $net
+    # Latches that stand far from the tap get a second buffer at their centre: in run T10
+    # those of u_port4 stood 65 um west of it, in the central channel, and their clock pins
+    # saw 74.2 ps of slew at the typical corner (60 allowed).
+    set xs [lmap latch $latches { lindex [$latch getLocation] 0 }]
+    set ys [lmap latch $latches { lindex [$latch getLocation] 1 }]
+    set latch_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set latch_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [$lockup getLocation] lockup_x lockup_y
+    set distance [expr {(abs($latch_x - $lockup_x) + abs($latch_y - $lockup_y)) / 1000.0}]
+    set latch_net $net
+    if {$distance > 25.0} {
+        set near [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_cell] clk_lockup_[$partition getName]_near]
+        $near setLocation [expr {int($latch_x)}] [expr {int($latch_y)}]
+        $near setPlacementStatus PLACED
+        connect $near A $net
+        set latch_net [clock_net clk_lockup_[$partition getName]_near_net]
+        connect $near Y $latch_net
+        lappend lockups $near $latch_net
+        puts [format "clock: lockup latches of %s %.0f um from their tap, with a buffer beside them" [$partition getName] $distance]
+    }
     foreach latch $latches {
         [$latch findITerm CLK] disconnect
-        connect $latch CLK $net
+        connect $latch CLK $latch_net
     }
     lappend lockups $lockup $net
     puts "clock: [llength $latches] lockup latches of [$partition getName] on its tap"
