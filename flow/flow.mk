@@ -38,7 +38,7 @@ PORT_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/,common/net_names.tcl comm
 PORT_ECO_KEY := $(call hash,$(FLOW_DIR)/rsi_port/eco.tcl,$(PORT_ROUTE_KEY))
 PORT_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl,$(PORT_FINAL_KEY))
 TOP_SYNTH_KEY := $(call hash,$(TOP_OWN_FILES) $(FLOW_COMMON) $(FLOW_DIR)/marten_rsi/config.mk,$(TOP_OWN_FILES) $(FLOW_SETTINGS) $(PORT_ABSTRACT_KEY))
-TOP_FLOORPLAN_FILES := $(addprefix $(FLOW_DIR)/marten_rsi/,size.tcl floorplan.tcl pdn.tcl pdn_vias.tcl scan_stitch.tcl global_place.tcl)
+TOP_FLOORPLAN_FILES := $(addprefix $(FLOW_DIR)/marten_rsi/,size.tcl floorplan.tcl pdn.tcl pdn_vias.tcl scan_stitch.tcl)
 TOP_FLOORPLAN_KEY := $(call hash,$(FLOW_HOOKS) $(TOP_FLOORPLAN_FILES) $(PROJECT_ROOT)/constraints/marten_rsi.sdc $(PROJECT_ROOT)/signoff/marten_rsi.limits.toml,$(TOP_SYNTH_KEY))
 TOP_PLACE_KEY := $(call hash,,$(TOP_FLOORPLAN_KEY))
 

@@ -23,5 +23,5 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/marten_rsi/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/marten_rsi/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/post_place.tcl

@@ -105,31 +105,3 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced]} {
     error "floorplan: pins without a place: $unplaced"
 }
-
-# merger, bridge and top registers at the centre
-# The lanes' ready inputs select the next head of every skid of their lane. In run T10 each skid
-# stood beside its own partition, up to 415 um from the lane pins, and lane1_ready missed the
-# skid7 heads by 62.7 ps at SS after its 560 ps of external delay. The descriptor hops into the
-# skids had over 200 ps of setup slack. So the merger (skids and lanes), the APB bridge and the
-# top registers are held to the north band within 230 um of the centre, where the lane and APB
-# pins are. The descriptor wires cross to the centre in place of the skids' heads, whose wires
-# crossed to the lanes there before, so the band carries no more wires than it did. The region
-# is one box: global placement kept to the bounding box of a region of several boxes, and
-# legalisation then failed over the partitions (run T11's first placement).
-set region_x [expr {$width / 2.0}]
-set band_bottom [expr {$south_band + $partition_height}]
-set core [$block getCoreArea]
-set region [odb::dbRegion_create $block merger_centre]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round(($region_x - 230.0) * 1000)}] [expr {round($band_bottom * 1000)}] \
-    [expr {round(($region_x + 230.0) * 1000)}] [$core yMax]
-set group [odb::dbGroup_create $region merger_centre]
-set members 0
-foreach inst [$block getInsts] {
-    if {[regexp {^(u_merger|u_bridge|u_top_regs)/} [$inst getName]]} {
-        $group addInst $inst
-        incr members
-    }
-}
-if {$members == 0} { error "floorplan: no merger, bridge or top register cells for the centre region" }
-puts [format "floorplan: %d cells held within 230 um of the centre (x %.1f)" $members $region_x]
