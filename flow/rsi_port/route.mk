@@ -7,10 +7,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 5
-export HOLD_SLACK_MARGIN = 10
+# Run P8 missed hold at FF by 6.1 ps on two scan inputs in sign-off (S11), so repair aims 15 ps
+# over hold.
+export HOLD_SLACK_MARGIN = 15
 # Routed slews came out up to 45% over the global-route estimate on long nets (R3: 0.459 ns
-# on u_counters' inject_pattern against the SDC's 0.32 ns), so repair aims 20% under the limit.
-export SLEW_MARGIN = 20
+# on u_counters' inject_pattern against the SDC's 0.32 ns). At 20% under the limit, P8 still
+# had 60 scan-enable pins at 0.363 ns, all on one BUFx24 that repair had given 130 of them
+# (S11), so repair now aims 35% under the limit.
+export SLEW_MARGIN = 35
 
 # clock wires are estimated on M5, where the tree is routed, not at the platform's 51 ohm/um
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/rsi_port/parasitics.tcl
