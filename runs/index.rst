@@ -359,3 +359,33 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc FAIL: M6.W.3, M7.AUX.3
      - 3,310.4
      - :doc:`top_route`
+   * - P8
+     - rsi_port
+     - routed, GDS; long leaves keep their stage count
+     - +25.8 (views)
+     - 0
+     - +9.0 (FF, global route)
+     - 0
+     - 0 (router)
+     - 4,495.9
+     - :doc:`port_route`
+   * - S11
+     - rsi_port
+     - whole sign-off run on P8 (FAIL: scan-enable slew, two hold misses)
+     - +30.1
+     - 0
+     - -6.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,495.9
+     - :doc:`port_route`
+   * - T11
+     - marten_rsi
+     - stopped in the tree stage: merger region at the centre congested the band
+     - not reached
+     - not reached
+     - not reached
+     - 8,966 (placement, two extra iterations)
+     - not run
+     - not reached
+     - :doc:`top_route`

@@ -310,3 +310,93 @@ the port registers' mean at SS (56 ps allowed). Next: give the split
 buffers on the descriptor's ``output_clk`` leaves the delay back, by
 driving them from the leaf's driver with a larger cell or by moving the
 driver to the sinks, so that the output registers return to the mean.
+
+P8: long leaves keep their stage count
+--------------------------------------
+
+Run P8 is the committed partition flow of ``86f9ba5`` from the tree
+stage, in a work folder of its own. A long leaf driven by a tree buffer
+now keeps its stage count: the buffer moves to the centre of its largest
+15 um square of sinks, and each other square gets a copy of it on the same
+input net. The first try counted the tree builder's dummy loads
+(``clkload*``) as loads other than registers and so still put buffers on
+39 leaves, ``desc_data[1]``'s among them; the dummies now move with the
+buffer. The tree stage then moved 23 buffers and added 43 copies, with no
+buffer below a leaf's driver.
+
+A scratch measure at the tree stage (placement parasitics, SS, the 482
+registers that a port reaches through logic, by a traversal of its own
+rather than sign-off's) compares the two runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage
+     - Mean (ps)
+     - Latest (ps)
+     - Latest register
+   * - P7
+     - 295.4
+     - 340.0
+     - ``desc_data[1]`` (behind a split buffer)
+   * - P8
+     - 297.3
+     - 310.6
+     - ``desc_data[0]`` (on a moved buffer)
+
+Tree stage: setup +11.3 ps at SS, hold +9.8 ps at FF. Global route:
+setup +8.5 ps, hold +9.0 ps, 3,298 hold buffers (5.35% of cell area).
+Detailed route: 0 violations after 1 h 13 min on eight threads, 238,305
+um of wire. The final stage swapped 717 clock cells to SLVT. Its views:
+setup +25.8 ps at SS; register latency 224.6 to 292.0 ps at SS, mean
+248.7 ps (P7: 234.6 to 337.3 ps, mean 264.6 ps). The views' own session
+reads hold -16.6 ps at FF from ``mac_bytes[0]``: it reads the SDC without
+driving cells, as the views must be written. Each view now also gives its
+earliest over latest output arrival: 0.831 at SS (``cfg_out_req[35]``),
+0.886 at FF (``desc_valid``), 0.868 at TT. The placed abstract gained the
+SLVT implant obstructions, and its OBS equals that of the routed views.
+
+``signoff run signoff/rsi_port.toml -D port_flow=build/flow_p8/rsi_port -j 6
+--record`` (run S11, 30 min):
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 60 pins over; worst u_counters/u_even/correct_word[0]$_DFF_P_/SE 0.3627 ns (at most 0.32)
+                      (the same 59 or 60 pins in both modes at SS, TT and FF, up to 0.3719 ns at FF)
+   FAIL  slack        fail hold/func/FF and hold/shift/FF: -0.0061 ns, u_parser/pcp[2]$_SDFF_PN0_/QN to u_parser/in_data[69]$_DFF_P_/SI; 2 of 10622 endpoints miss
+   FAIL  clocks       fail pending/port_skew/*: nothing fails under the pending row rsi_port:clocks:port_skew/*: remove the row
+   SIGNOFF FAIL rsi_port (not signed off): 24 passed; failed: slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S9 (P7)
+     - S11 (P8)
+   * - Port register skew at SS (ps, 56 allowed)
+     - 67.8
+     - 38.8
+   * - Register skew at SS (ps)
+     - 95.1
+     - 61.0
+   * - Clock-pin slew at TT (ps, 60 allowed)
+     - 50.0
+     - 43.2
+   * - Setup at SS (ps)
+     - +29.4
+     - +30.1
+   * - Hold (ps)
+     - +0.37
+     - -6.1 (FF)
+   * - Cell area (um2)
+     - 4,560.3
+     - 4,495.9
+
+The port registers are back at the mean. The slew misses are all scan
+enable pins on one net, which the global route stage's repair had given
+to a single BUFx24 (``wire5315``) with 130 loads; in P7 the same pins sat
+on a BUFx12f with 80. The slew is nearly the same at every corner, so it
+is the wire's. The hold misses are two scan inputs inside the parser,
+6.1 ps short where the flow's own analysis had left 9.0 ps. Run P9 (below)
+takes both to the flow: a fanout bound of 64 for the global route stage's
+repair, and margins of 35% on slew and 15 ps on hold.

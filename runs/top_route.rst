@@ -622,3 +622,42 @@ the top's own wiring run. The macros item follows from the SLVT swap: the
 top was placed against the placed partition's abstract, which has no
 SLVT implant, while the routed views have it. ``levels`` fails because
 the partition's own whole run (S9) judged P7, and T10 merges P6.
+
+T11: the merger at the centre (stopped)
+---------------------------------------
+
+Run T11 was the top flow from synthesis on P8's placed abstract, with the
+merger, the APB bridge and the top registers guided to the north band
+within 230 um of the centre by a placement region. In T10 the skids stood
+beside their partitions, so ``lane1_ready`` crossed up to 415 um of the
+band to the skid7 heads, whose ready select it is, and missed them by
+62.7 ps at SS after its 560 ps of external delay (S10's path spends 490 ps
+from the pin to the register in twelve buffers). The descriptor hops had
+over 200 ps of setup slack.
+
+A region of four boxes (the band and three channels) failed: global
+placement kept the group to the region's bounding box, over the
+partitions, and legalisation stopped on ``u_skid6`` (DPL-0017). With one
+box, legalisation keeps the region's rows to its own group, and 507 cells
+that were no members (port buffers, chain ends, repair buffers) found no
+row (DPL-0036), so the region was removed after global placement. That
+placement put the skids' mean x between 379 and 753 um (T10: 132 to 983
+um). A scratch global route of it overflowed badly after two extra
+iterations:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1041184        268331           25.77%             4 /  0 / 994
+   M4              969399        262126           27.04%             4 /  0 / 1031
+   M6             2025109        185621            9.17%             6 /  0 / 6928
+   Total          9857742        890396            9.03%            16 /  5 / 8966
+
+Most of it lay at x 350 to 500 um and 650 to 800 um, the ends of the
+region, over the partitions on M6 and in the 10.8 um band. The tree
+stage's balancing route on the same placement was still iterating after
+45 minutes, where T10's whole tree stage took 35, so the run was stopped
+and the region withdrawn. At 230 um the skid7 heads would still have been
+about 230 um from the lane pins, which saves roughly a third of the ready
+path's 490 ps, so the region alone would not have closed it either.
+``lane1_ready`` stays open.
