@@ -389,3 +389,23 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - not run
      - not reached
      - :doc:`top_route`
+   * - P9
+     - rsi_port
+     - routed, GDS; fanout bound 64, margins 35% slew and 15 ps hold
+     - +23.3 (views)
+     - 0
+     - +14.5 (FF, global route)
+     - 0
+     - 0 (router)
+     - 4,605.5
+     - :doc:`port_route`
+   * - S12
+     - rsi_port
+     - whole sign-off run on P9 (FAIL on electrical only: 502 slews at SS)
+     - +29.2
+     - 0
+     - +0.19
+     - not applicable
+     - drc pass
+     - 4,605.5
+     - :doc:`port_route`

@@ -400,3 +400,29 @@ is the wire's. The hold misses are two scan inputs inside the parser,
 6.1 ps short where the flow's own analysis had left 9.0 ps. Run P9 (below)
 takes both to the flow: a fanout bound of 64 for the global route stage's
 repair, and margins of 35% on slew and 15 ps on hold.
+
+P9: fanout bound and wider margins
+----------------------------------
+
+Run P9 took P8's placement from the tree stage with a fanout bound of 64
+for the global route stage's repair and margins of 35% on slew and 15 ps
+on hold (``8532a1f``). Tree stage as P8's; global route: setup +5.2 ps
+at SS, hold +14.5 ps at FF, 4,336 hold buffers (6.86% of cell area);
+detailed route clean. Views: setup +23.3 ps at SS, register latency
+225.0 to 302.0 ps at SS.
+
+``signoff run signoff/rsi_port.toml -D port_flow=build/flow_p9/rsi_port -j 6
+--record`` (run S12):
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS and slew/shift/SS: 502 pins over; worst u_counters/u_even/_4907_/A2 0.4041 ns (at most 0.32)
+   SIGNOFF FAIL rsi_port (not signed off): 26 passed; failed: electrical
+
+Slack now passes at every corner and mode (setup +29.2 ps at SS, hold
++0.19 ps), and so do the clocks (port register skew 47.3 ps, clock-pin
+slew 47.5 ps) and the rest; utilisation is 52.1% and power 30.21 mW
+(estimate). The slew misses are new and at SS only: the fanout bound made
+repair put BUFx2 cells (``fanout*``) ahead of 64 loads each, such as
+``u_counters/u_even/fanout6000`` on ``net5998``. Run P10 takes the bound
+out again and keeps the margins.
