@@ -13,51 +13,51 @@ lanes to the host queue engine.
 ![marten_rsi placed](runs/marten_rsi_place.png)
 
 The design is **not signed off**. Both levels are routed to GDS from the
-current RTL. The partition (run P7, the committed flow) has had a whole
-`signoff` run (S9) that fails one check: nine port registers of the
-descriptor are up to 67.8 ps from the port registers' mean clock at SS
-(56 ps allowed); its clock-pin slew, open since P4, now passes. The top
-on the previous partition P6 (run T10) has had a whole `signoff` run
-(S10) that fails with 23 checks passed: setup on the lane ready inputs
-(-62.7 ps), hold by 1.7 ps at FF, ten data slews (0.3234 ns against
-0.32), four lockup clock pins over 60 ps, the LEF comparison of the
-partition (implant obstructions), two drc classes (M6.W.3, 103 markers;
-M7.AUX.3, 21,349), and levels (T10 merges P6, the partition run judged
-P7), as listed in runs/top_route.rst. Flat, T10
-with P6 misses the insertion delay by 11.9 ps and the register skew by
-15.8 ps at SS; tap spread, hold-buffer share, SLVT share, channels and
-utilisation pass.
+current RTL. The partition's latest whole `signoff` run (S12, on run P9)
+fails one check: 502 data pins over the 0.32 ns slew limit at SS behind
+BUFx2 fanout buffers that a fanout bound added; slack, clock skew at the
+ports (47.3 ps of 56 allowed), clock-pin slew, drc, lvs, power and the
+rest pass. Run P10, the committed partition flow, removes the bound (see
+runs/port_route.rst for its state). The top's latest whole run (S10, on
+T10 with the earlier partition P6) fails with 23 checks passed; its fixes
+since (placed abstract with SLVT implants, supply-stack geometry for
+M6.W.3 and M7.AUX.3, lockup clock buffers, early derates on the
+partitions' views, repair margins) are in the committed top flow, whose
+run T12 on P8's views had not reached detailed routing when these records
+were written. The lane ready inputs still miss setup at the far skids;
+a placement region that pulled the merger to the centre congested the band
+and was withdrawn (runs/top_route.rst).
 
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
 ![rsi_port routed](runs/rsi_port_route.png)
 
 The pictures are drawn from the GDS of T10 (top) and P7 (partition) by
-`flow/common/gds_image.py`.
+`flow/common/gds_image.py`; the later runs were not drawn.
 
 ## Targets
 
 Slacks and power rest on the fakeram SRAM models and are estimates. Run
-names refer to [runs/index.rst](runs/index.rst). P7 and S9 come from the
-partition flow of commit `6955c9d`; T10 and S10 from the top flow of
-`61b24da` on P6's views (P6: partition flow of `127950e` with the final
-stage of `44d484d`). Flat figures are `make targets` on S10's netlist and
+names refer to [runs/index.rst](runs/index.rst). P9 and S12 come from the
+partition flow of `8532a1f`; T10 and S10 from the top flow of `61b24da`
+on P6's views (P6: partition flow of `127950e` with the final stage of
+`44d484d`). Flat figures are `make targets` on S10's netlist and
 parasitics with S6's for each partition copy (P6).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S9 |
+| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S12 |
 | Latency, last beat in to descriptor out | at most 10 cycles | 9 | same run |
-| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +29.4 ps (P7), +34.2 ps (P6); marten_rsi: -62.7 ps on `lane1_ready` to the skid head registers (174 endpoints); flat: -17.3 ps (`u_port7` scan lockup to `scan_out[0]`) | S9, S6, S10, flat T10 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +0.37 ps (P7), +1.2 ps (P6); marten_rsi: -1.7 ps at FF (skid4 tail to head scan inputs, 9 endpoints); flat: -27.0 ps at SS (`u_port5` `desc_data[111]` to the skid5 tail) | S9, S6, S10, flat T10 |
-| Partition utilisation | 52% (within 2 points) | 51.5% routed (cells 4,482.9, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core); P7: 51.9% from S9's cell area of 4,560.3 um2 | P6, `make targets`; S9 |
+| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +29.2 ps (P9), +30.1 ps (P8); marten_rsi: -62.7 ps on `lane1_ready` to the skid head registers (174 endpoints); flat: -17.3 ps (`u_port7` scan lockup to `scan_out[0]`) | S12, S11, S10, flat T10 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +0.19 ps (P9), -6.1 ps at FF (P8, two scan inputs); marten_rsi: -1.7 ps at FF (skid4 tail to head scan inputs, 9 endpoints); flat: -27.0 ps at SS (`u_port5` `desc_data[111]` to the skid5 tail) | S12, S11, S10, flat T10 |
+| Partition utilisation | 52% (within 2 points) | 51.5% routed (cells 4,482.9, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core); P9: 52.1% from S12's cell area of 4,605.5 um2 | P6, `make targets`; S12 |
 | Top channels | at most 12 um | 12.00 um | T10, `make targets` |
 | SLVT share of cells | at most 25% | 2.72% rsi_port, 3.25% marten_rsi, 2.77% flat | P6, T10 |
 | Insertion delay | at most 600 ps | 611.9 ps flat at SS in func mode (600.4 ps in shift): missed | flat clock report, T10 with P6 |
 | Skew over all registers | at most 100 ps | 115.8 ps flat at SS in func mode (102.8 ps in shift, 85.2 ps at FF): missed | same |
 | Tap arrival spread, both corners | within 15 ps | 9.8 ps (SS), 8.3 ps (FF) flat | same |
 | Hold buffers | under 10% of cell area | 5.42% rsi_port (P6), 4.08% marten_rsi, 5.31% flat | P6, T10 |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone and the top alone pass sign-off's ir (S9, S10). Flat on the T6 placement with each copy at 29.17 mW: 3.09% (VDD) with T7's M8 grid, 2.21% with M8 straps of 0.6 um at 2.5 um | `make flat-ir` |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone and the top alone pass sign-off's ir (S12, S10). Flat on the T6 placement with each copy at 29.17 mW: 3.09% (VDD) with T7's M8 grid, 2.21% with M8 straps of 0.6 um at 2.5 um | `make flat-ir` |
 
 ## Status
 
@@ -67,7 +67,7 @@ of both levels, the self-checking testbench (passing at both levels in
 reset check, the constraints of both levels in both modes, the scan shift
 simulation of every chain of both levels (the partition's in CI), the
 both levels routed to GDS from the current RTL with whole `signoff` runs
-(partition P7: S9; top T10: S10), flat timing and the target checks.
+(partition P9: S12; top T10: S10), flat timing and the target checks.
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Four changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -83,37 +83,45 @@ report, a review or a failing test, recorded in `runs/`.
 Outline for 52% utilisation: the partition's core width allows for the
 growth of its cell area from the floorplan to routing measured in R3
 (13.6%). P4 came out at 125.28 x 157.68 um of core (19,754.2 um2), die
-126.14 x 162.00 um, and 51.4% after routing (P6 51.5%, P7 51.9%). The
+126.14 x 162.00 um, and 51.4% after routing (P6 51.5%, P9 52.1%). The
 top strip that follows with 12 um channels and bands is 8 x 126.14 + 9 x
 12 um = 1,117.15 um by 179.28 um, built and routed in run T10.
 
 Open:
 
-- Partition (P7, S9): nine port registers of the descriptor are up to
-  67.8 ps from the port registers' mean clock at SS (56 ps allowed). The
-  leaf split that cured the clock-pin slew put a buffer ahead of the
-  descriptor's output registers (`runs/port_route.rst`).
-- Top (T10, S10): setup -62.7 ps at SS from `lane1_ready` to the far skid
-  registers, which sit beside their partitions, so the lane ready inputs
-  cross up to 415 um of the band after 560 ps of external delay; hold
-  -1.7 ps at FF inside the skid (9 endpoints); ten data slews of up to
-  0.3234 ns (0.32 allowed) in the lane grant logic; four lockup-latch
-  clock pins at 74.2 ps (60 allowed); and the partition's LEF: the top is
-  placed against the placed partition's abstract, which has no SLVT
-  implant obstructions, while the routed views, with the clock tree in
-  SLVT, have them. Drc: M6.W.3 (103 markers near the south edge) and
-  M7.AUX.3 (21,349 markers, M7 bends along the north band), not yet
-  diagnosed; the old grid's V6, M6 width and M5 classes are gone. T10
-  was built on P6's views, so its `levels` check cannot pass until the
-  top is rebuilt on the partition run that passes.
+- Partition (P9, S12): 502 data pins at up to 0.404 ns of slew at SS
+  (0.32 allowed), behind the BUFx2 fanout buffers that P9's fanout bound
+  of 64 made repair insert. P10 (the committed flow) removes the bound and
+  keeps P9's margins (35% slew, 15 ps hold); its state is in
+  `runs/port_route.rst`. P8's scan-enable slew (0.363 ns on one BUFx24
+  with 130 loads) is the reason for the wider slew margin.
+- Top: `lane1_ready` setup at SS (-62.7 ps in S10): the ready input is the
+  last select of every skid head of its lane, and its 490 ps path from the
+  pin to the skid7 heads crosses up to 415 um of the band in twelve
+  buffers. Holding the merger within 230 um of the centre congested the
+  band (8,966 overflows at placement) and was withdrawn (T11). The next
+  step is a faster ready distribution (upper-layer wiring or a dedicated
+  buffer trunk to each skid), not the skids' position alone.
+- Top, fixed in the flow and not yet judged by a whole run: the placed
+  abstract's SLVT implants (macros), the supply stacks' M7 bends and short
+  M6 fills (drc M7.AUX.3 and M6.W.3; both counts were 0 on a regenerated
+  grid of T10's floorplan), the lockup latches' clock buffers (clock slew),
+  the repair margins (the 1.7 ps hold and 1% slew misses), and the early
+  derates on the partitions' views. T12 (top flow of this state on P8's
+  views) needed the global route stage to accept 177 overflows in the band
+  (x 300 to 500 um) and had not reached detailed routing.
+- Levels: the top is to be rebuilt on the partition run that passes.
 - Flat, T10 with P6: insertion delay 611.9 ps and register skew 115.8 ps
   at SS (limits 600 and 100 ps); setup -17.3 ps (a partition's scan
-  lockup to `scan_out[0]`); hold -27.0 ps at SS on the descriptor hops
-  into the skids, where the top's own analysis on the views reads
-  +12.5 ps (not yet diagnosed), and -27.5 ps at FF from `scan_in[3]` into
-  `u_port0`.
-- The routed-database ECO (`make flow-port-eco`) is still a trial; the
-  small hold, slew and lockup misses above are its first candidates.
+  lockup to `scan_out[0]`); hold -27.0 ps at SS on the descriptor hops and
+  -27.5 ps at FF from `scan_in[3]`. The hold misses follow from the views:
+  OpenSTA's `write_timing_model` keeps only the latest output arrival and
+  the largest input hold margin, without derates, and the top SDC now
+  derates the views early to cover that. P8 and P9 have a register latency
+  of 225 to 302 ps at SS in their views (P7: 235 to 337 ps), which brings
+  the flat insertion delay under the limit by estimate (tap about 255 ps
+  plus 302 ps).
+- The routed-database ECO (`make flow-port-eco`) is still a trial.
 
 Known weaknesses: mutant survivors in the top's draw (the first flop of
 the APB side's busy synchroniser losing its reset, seen only in a
