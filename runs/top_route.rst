@@ -661,3 +661,37 @@ and the region withdrawn. At 230 um the skid7 heads would still have been
 about 230 um from the lane pins, which saves roughly a third of the ready
 path's 490 ps, so the region alone would not have closed it either.
 ``lane1_ready`` stays open.
+
+T12: the committed top flow on P8's views (stopped)
+---------------------------------------------------
+
+Run T12 is the top flow of ``91dd33a`` from synthesis (the placed
+abstract changed) on a copy of P8's views (``PORT_TOP_VIEWS``), without
+the centre region. It carries the placed abstract's SLVT implants, the
+supply-stack changes, the lockup clock buffers, the early derates on the
+views and the margins of 15 ps on hold and 30% on slew.
+
+The tree stage's view check passed (SDC 0.80; P8's views 0.831 at SS,
+``cfg_out_req[35]``, and 0.886 at FF, ``desc_valid``). Three groups of
+lockup latches stood 28 to 88 um from their tap and got a buffer beside
+them. After balancing and repair (36 min for the balance on global
+routes):
+
+.. code-block:: text
+
+   slow tap spread 12.7 ps late, 11.5 ps early; clk pin to tap 254.9 ps at most
+   slow partitions' mean latency 511.5 ps, top registers' mean 513.9 ps, skew 2.4 ps
+   fast tap spread 11.6 ps late, 10.3 ps early; clk pin to tap 157.8 ps at most
+   fast partitions' mean latency 348.1 ps, top registers' mean 307.1 ps, skew -41.0 ps
+
+The tree stage's repair ended with setup at +0.6 ps (flow analysis, SS)
+and hold repair stopped 15.5 ps short of its 15 ps margin on a descriptor
+hop (``u_skid2/tail_data[44]``), which the early derate on the views now
+makes visible. The global route stage then ended its 30 extra iterations
+with 177 overflows (174 on M6, in a few cells of the band between x 300
+and 500 um) and stopped on GRT-0116; T10's placement had routed with none.
+The stage now accepts the overflow and leaves it to the detailed router
+(``flow/top.mk``). Its second start spent 14 minutes in the global route
+and more than 25 in the slew repair, and the run was stopped before
+detailed routing so that the session's records could land; nothing of it
+has been judged by sign-off.
