@@ -32,11 +32,7 @@ TOP_LATE_ORFS = $(TOP_ORFS) $(TOP_LATE_SETTINGS)
 # while it reads this file.
 TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl view_derate.tcl scan_enable.tcl clock.tcl clock_figures.tcl clock_balance.tcl) $(FLOW_DIR)/common/clock_vt.tcl \
 	$(wildcard $(TOP_VIEW_FILES)),$(TOP_PLACE_KEY) $(subst ',,$(TOP_LATE_SETTINGS)))
-# Run T12's global route ended its 30 extra iterations with 177 overflows, 174 of them on M6
-# in a few cells of the band between x 300 and 500 um, so the stage goes on and the detailed
-# router resolves them.
-TOP_GRT_SETTINGS = 'GLOBAL_ROUTE_ARGS=-congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion'
-TOP_GRT_KEY := $(call hash,$(FLOW_DIR)/marten_rsi/grt_report.tcl,$(TOP_CTS_KEY) $(subst ',,$(TOP_GRT_SETTINGS)))
+TOP_GRT_KEY := $(call hash,$(FLOW_DIR)/marten_rsi/grt_report.tcl,$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call hash,,$(TOP_GRT_KEY))
 TOP_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,final_report.tcl final_figures.tcl),$(TOP_ROUTE_KEY))
 
@@ -57,7 +53,7 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): | $(TOP_STAMPS)/place.$(TOP_PLACE_KEY) $(TOP_V
 
 $(TOP_STAMPS)/grt.$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP_STAMPS)/grt.* $(TOP_STAMPS)/route.* $(TOP_STAMPS)/final.*
-	$(TOP_LATE_ORFS) $(TOP_GRT_SETTINGS) do-5_1_grt
+	$(TOP_LATE_ORFS) do-5_1_grt
 	mkdir -p $(@D) && touch $@
 
 $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt.$(TOP_GRT_KEY)

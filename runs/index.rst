@@ -411,11 +411,11 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - :doc:`port_route`
    * - T12
      - marten_rsi
-     - stopped in the global route stage; committed top flow on P8's views
+     - failed in the global route stage (GRT-0116 after repair); top flow on P8's views
      - +0.6 (flow, tree stage)
      - not reached
      - -15.5 below its 15 ps margin (flow, tree stage)
-     - 177 (global route, accepted)
+     - 177 (global route)
      - not run
      - not reached
      - :doc:`top_route`

@@ -690,8 +690,14 @@ hop (``u_skid2/tail_data[44]``), which the early derate on the views now
 makes visible. The global route stage then ended its 30 extra iterations
 with 177 overflows (174 on M6, in a few cells of the band between x 300
 and 500 um) and stopped on GRT-0116; T10's placement had routed with none.
-The stage now accepts the overflow and leaves it to the detailed router
-(``flow/top.mk``). Its second start spent 14 minutes in the global route
-and more than 25 in the slew repair, and the run was stopped before
-detailed routing so that the session's records could land; nothing of it
-has been judged by sign-off.
+A second start let the first route go on with the overflow
+(``-allow_congestion`` in ``GLOBAL_ROUTE_ARGS``), but the stage's own
+incremental route after the slew repair (34 minutes) stopped on GRT-0116
+again, since the platform script routes incrementally without that flag.
+The setting was taken out again. Between T10 and T12 the hold padding at
+the tree stage grew with the early derates on the views (1,961 hold
+endpoints at the tree stage, mostly descriptor hops into the skids, which
+stand in the band); that the padding is what fills the band at x 300 to
+500 um is the first suspect and was not checked. Freeing the kit's hold
+cells (HB*), which ``DONT_USE_CELLS`` bars with ``*xp*``, would pad with
+fewer cells. Nothing of T12 has been judged by sign-off.

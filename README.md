@@ -23,8 +23,7 @@ T10 with the earlier partition P6) fails with 23 checks passed; its fixes
 since (placed abstract with SLVT implants, supply-stack geometry for
 M6.W.3 and M7.AUX.3, lockup clock buffers, early derates on the
 partitions' views, repair margins) are in the committed top flow, whose
-run T12 on P8's views had not reached detailed routing when these records
-were written. The lane ready inputs still miss setup at the far skids;
+run T12 on P8's views stopped in global routing on overflow in the band. The lane ready inputs still miss setup at the far skids;
 a placement region that pulled the merger to the centre congested the band
 and was withdrawn (runs/top_route.rst).
 
@@ -108,8 +107,10 @@ Open:
   grid of T10's floorplan), the lockup latches' clock buffers (clock slew),
   the repair margins (the 1.7 ps hold and 1% slew misses), and the early
   derates on the partitions' views. T12 (top flow of this state on P8's
-  views) needed the global route stage to accept 177 overflows in the band
-  (x 300 to 500 um) and had not reached detailed routing.
+  views) stopped in the global route stage on 177 overflows in the band
+  (x 300 to 500 um), where T10 had none; the hold padding that the early
+  derates add at the descriptor hops is the first suspect, not yet
+  checked.
 - Levels: the top is to be rebuilt on the partition run that passes.
 - Flat, T10 with P6: insertion delay 611.9 ps and register skew 115.8 ps
   at SS (limits 600 and 100 ps); setup -17.3 ps (a partition's scan
