@@ -419,3 +419,23 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - not run
      - not reached
      - :doc:`top_route`
+   * - P10
+     - rsi_port
+     - routed, GDS; margins 35% slew and 15 ps hold, no fanout bound
+     - +24.0 (views)
+     - 0
+     - +14.5 (FF, global route)
+     - 0
+     - 0 (router)
+     - see S13
+     - :doc:`port_route`
+   * - S13
+     - rsi_port
+     - whole sign-off run on P10 (FAIL: scan-enable slew, one hold miss of 0.6 ps)
+     - see its record
+     - 0
+     - -0.6 (FF)
+     - not applicable
+     - drc pass
+     - see its record
+     - :doc:`port_route`

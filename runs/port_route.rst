@@ -426,3 +426,37 @@ slew 47.5 ps) and the rest; utilisation is 52.1% and power 30.21 mW
 repair put BUFx2 cells (``fanout*``) ahead of 64 loads each, such as
 ``u_counters/u_even/fanout6000`` on ``net5998``. Run P10 takes the bound
 out again and keeps the margins.
+
+P10: margins without the fanout bound
+-------------------------------------
+
+Run P10 is the committed partition flow of ``ad0e692`` from the tree
+stage: P9's margins (35% slew, 15 ps hold) without the fanout bound.
+Global route: setup +11.4 ps at SS, hold +14.5 ps at FF, 4,336 hold
+buffers (6.89% of cell area). Detailed route: 0 violations after 1 h 28
+min on eight threads (17 markers stood through two iterations before the
+stubborn-tile pass), 240,768 um of wire. The final stage swapped 717
+clock cells to SLVT. Views: setup +24.0 ps at SS; register latency 224.5
+to 301.9 ps at SS, mean 249.5 ps. As in P8 and P9, the views' own session
+reads hold misses at the inputs (-14.7 ps at FF), since it reads the SDC
+without driving cells.
+
+``signoff run signoff/rsi_port.toml -D port_flow=build/flow_p10/rsi_port -j 13
+--record`` (run S13):
+
+.. code-block:: text
+
+   FAIL  electrical   fail slew/func/SS: 66 pins over; worst u_cfg_hop/local_data[27]$_DFF_P_/SE 0.3901 ns (at most 0.32)
+                      (65 to 67 pins in both modes at SS, TT and FF, up to 0.4086 ns at FF)
+   FAIL  slack        fail hold/func/FF and hold/shift/FF: -0.000646 ns, mac_bytes[2] to u_parser/in_bytes[2]$_DFF_P_/D; 1 of 10622 endpoints miss
+
+Clocks, drc, lvs, power, ir, routing, gatesim and the rest passed; the
+mutants check was still running when these records landed, and the run was
+ended with the session, so S13 wrote no figures to ``runs/signoff.csv``
+(its rows are S12's). The scan-enable pins are back over the slew limit, as in P8, at every corner
+(so the wire sets it), and the 35% margin did not reach them: the global
+route estimate of that net stays far under its routed slew. The next step
+is a bound on the scan-enable distribution alone (its fanout or its
+layers), since a bound on every net (P9) brought in weak fanout buffers.
+The hold miss is one input by 0.6 ps, the size that an ECO on the routed
+database should mend; that stage is still a trial.

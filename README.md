@@ -13,19 +13,19 @@ lanes to the host queue engine.
 ![marten_rsi placed](runs/marten_rsi_place.png)
 
 The design is **not signed off**. Both levels are routed to GDS from the
-current RTL. The partition's latest whole `signoff` run (S12, on run P9)
-fails one check: 502 data pins over the 0.32 ns slew limit at SS behind
-BUFx2 fanout buffers that a fanout bound added; slack, clock skew at the
-ports (47.3 ps of 56 allowed), clock-pin slew, drc, lvs, power and the
-rest pass. Run P10, the committed partition flow, removes the bound (see
-runs/port_route.rst for its state). The top's latest whole run (S10, on
-T10 with the earlier partition P6) fails with 23 checks passed; its fixes
-since (placed abstract with SLVT implants, supply-stack geometry for
+current RTL. The partition's latest whole `signoff` run (S13, on run P10,
+the committed flow) fails two checks: 66 scan-enable pins over the 0.32 ns
+slew limit on one routed net, and hold by 0.6 ps at FF on one input; clock
+skew at the ports, clock-pin slew, drc, lvs, power and the rest pass, and
+run S12 (P9) passed 26 checks, slack among them. The top's latest whole run (S10,
+on T10 with the earlier partition P6) fails with 23 checks passed; its
+fixes since (placed abstract with SLVT implants, supply-stack geometry for
 M6.W.3 and M7.AUX.3, lockup clock buffers, early derates on the
 partitions' views, repair margins) are in the committed top flow, whose
-run T12 on P8's views stopped in global routing on overflow in the band. The lane ready inputs still miss setup at the far skids;
-a placement region that pulled the merger to the centre congested the band
-and was withdrawn (runs/top_route.rst).
+run T12 on P8's views stopped in global routing on overflow in the band.
+The lane ready inputs still miss setup at the far skids; a placement
+region that pulled the merger to the centre congested the band and was
+withdrawn (runs/top_route.rst).
 
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
@@ -38,7 +38,8 @@ The pictures are drawn from the GDS of T10 (top) and P7 (partition) by
 
 Slacks and power rest on the fakeram SRAM models and are estimates. Run
 names refer to [runs/index.rst](runs/index.rst). P9 and S12 come from the
-partition flow of `8532a1f`; T10 and S10 from the top flow of `61b24da`
+partition flow of `8532a1f` (P10 and S13, from `ad0e692`, fail as listed
+under Open); T10 and S10 from the top flow of `61b24da`
 on P6's views (P6: partition flow of `127950e` with the final stage of
 `44d484d`). Flat figures are `make targets` on S10's netlist and
 parasitics with S6's for each partition copy (P6).
@@ -88,12 +89,13 @@ top strip that follows with 12 um channels and bands is 8 x 126.14 + 9 x
 
 Open:
 
-- Partition (P9, S12): 502 data pins at up to 0.404 ns of slew at SS
-  (0.32 allowed), behind the BUFx2 fanout buffers that P9's fanout bound
-  of 64 made repair insert. P10 (the committed flow) removes the bound and
-  keeps P9's margins (35% slew, 15 ps hold); its state is in
-  `runs/port_route.rst`. P8's scan-enable slew (0.363 ns on one BUFx24
-  with 130 loads) is the reason for the wider slew margin.
+- Partition (P10, S13): 66 scan-enable pins at up to 0.39 ns of slew
+  (0.41 ns at FF; 0.32 allowed) on one routed net, as in P8, which a 35%
+  slew margin did not reach; and hold -0.6 ps at FF from `mac_bytes[2]`.
+  A bound on every net's fanout (P9) mended the first and brought in weak
+  fanout buffers (502 slews at SS), so the next step is a bound on the
+  scan-enable distribution alone; the hold miss is for the routed-database
+  ECO, which is still a trial.
 - Top: `lane1_ready` setup at SS (-62.7 ps in S10): the ready input is the
   last select of every skid head of its lane, and its 490 ps path from the
   pin to the skid7 heads crosses up to 415 um of the band in twelve
