@@ -29,7 +29,7 @@ PORT_FLOORPLAN_KEY := $(call hash,$(FLOW_HOOKS) $(PORT_FLOORPLAN_FILES) $(PROJEC
 PORT_PLACE_KEY := $(call hash,,$(PORT_FLOORPLAN_KEY))
 PORT_ABSTRACT_KEY := $(call hash,$(FLOW_DIR)/common/abstract.tcl,$(PORT_PLACE_KEY))
 # from the clock tree on, the partition runs with both corners (route.mk)
-PORT_ROUTE_FILES := $(addprefix $(FLOW_DIR)/rsi_port/,route.mk parasitics.tcl clock.tcl post_cts.tcl scan_order.tcl hold_pads.tcl grt_pre.tcl grt.tcl) \
+PORT_ROUTE_FILES := $(addprefix $(FLOW_DIR)/rsi_port/,route.mk parasitics.tcl clock.tcl post_cts.tcl scan_order.tcl hold_pads.tcl grt_pre.tcl grt.tcl scan_enable.tcl) \
 	$(FLOW_DIR)/common/stage_report.tcl
 PORT_CTS_KEY := $(call hash,$(PORT_ROUTE_FILES),$(PORT_PLACE_KEY))
 PORT_GRT_KEY := $(call hash,,$(PORT_CTS_KEY))
