@@ -16,6 +16,7 @@ TOP_VIEWS_STAMP = $(if $(filter $(PORT_VIEWS),$(PORT_TOP_VIEWS)),$(PORT_STAMPS)/
 # repair aims 30% under the slew limit and 15 ps over hold.
 TOP_LATE_SETTINGS = PRE_CTS_TCL=$(FLOW_DIR)/marten_rsi/pre_cts.tcl \
 	POST_CTS_TCL=$(FLOW_DIR)/marten_rsi/clock_balance.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/marten_rsi/grt_pre.tcl \
 	POST_GLOBAL_ROUTE_TCL=$(FLOW_DIR)/marten_rsi/grt_report.tcl \
 	PRE_FINAL_REPORT_TCL=$(FLOW_DIR)/marten_rsi/final_report.tcl \
 	POST_FINAL_REPORT_TCL=$(FLOW_DIR)/marten_rsi/final_figures.tcl \
@@ -30,9 +31,9 @@ TOP_LATE_ORFS = $(TOP_ORFS) $(TOP_LATE_SETTINGS)
 # The views' content enters the keys, so the stages run in a second make once the views
 # exist: on a clean checkout the first make builds them, and their content is not known
 # while it reads this file.
-TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl view_derate.tcl scan_enable.tcl clock.tcl clock_figures.tcl clock_balance.tcl) $(FLOW_DIR)/common/clock_vt.tcl \
+TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl view_derate.tcl scan_enable.tcl lane_ready.tcl clock.tcl clock_figures.tcl clock_balance.tcl) $(FLOW_DIR)/common/clock_vt.tcl \
 	$(wildcard $(TOP_VIEW_FILES)),$(TOP_PLACE_KEY) $(subst ',,$(TOP_LATE_SETTINGS)))
-TOP_GRT_KEY := $(call hash,$(FLOW_DIR)/marten_rsi/grt_report.tcl,$(TOP_CTS_KEY))
+TOP_GRT_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,grt_pre.tcl grt_report.tcl),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call hash,,$(TOP_GRT_KEY))
 TOP_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,final_report.tcl final_figures.tcl),$(TOP_ROUTE_KEY))
 

@@ -7,12 +7,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export SETUP_SLACK_MARGIN = 5
-# Run P8 missed hold at FF by 6.1 ps on two scan inputs in sign-off (S11), so repair aimed
-# 15 ps over hold. Run P10 then read +14.5 ps at FF after global route and -0.6 ps in sign-off
-# (S13, mac_bytes[2] to u_parser/in_bytes[2]), so routing took at least 15 ps from that path,
-# and flat timing reads hold inside a block a few ps worse than the block alone, so repair
-# aims 25 ps over hold.
-export HOLD_SLACK_MARGIN = 25
+# Run P8 missed hold at FF by 6.1 ps on two scan inputs in sign-off (S11), so repair aims 15 ps
+# over hold. A margin of 25 ps ran out of buffers at the tree stage (5,603 endpoints short,
+# RSZ-0060); the data inputs get 10 ps more from hold_pads.tcl instead.
+export HOLD_SLACK_MARGIN = 15
 # Routed slews came out up to 45% over the global-route estimate on long nets (R3: 0.459 ns
 # on u_counters' inject_pattern against the SDC's 0.32 ns). At 20% under the limit, P8 still
 # had 60 scan-enable pins at 0.363 ns, all on one BUFx24 that repair had given 130 of them

@@ -7,10 +7,10 @@
 # loads are taken: every net with more than max_loads of them, or with them spread wider than
 # max_span, gives them to buffers of their own, each at the centre of one group of at most
 # max_loads loads within max_span, found by halving the group across its longer side.
-set se_max_loads 32
-set se_max_span 30.0
-set se_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
-if {$se_cell eq ""} { error "scan enable: no BUFx4f_ASAP7_75t_L in the libraries" }
+set ::se_max_loads 32
+set ::se_max_span 30.0
+set ::se_cell [lindex [get_lib_cells */BUFx4f_ASAP7_75t_L] 0]
+if {$::se_cell eq ""} { error "scan enable: no BUFx4f_ASAP7_75t_L in the libraries" }
 
 proc se_span {group} {
     set xs [lmap pin $group { lindex $pin 1 }]
@@ -46,7 +46,7 @@ foreach net [$block getNets] {
     }
     if {[llength $loads] < 2} continue
     lassign [se_span $loads] width height
-    if {[llength $loads] <= $se_max_loads && max($width, $height) <= $se_max_span} continue
+    if {[llength $loads] <= $::se_max_loads && max($width, $height) <= $::se_max_span} continue
     set groups [se_groups $loads]
     incr se_nets
     foreach group $groups {
@@ -57,9 +57,9 @@ foreach net [$block getNets] {
             set y [expr {$y + [lindex $pin 2] / [llength $group]}]
         }
         set pins [lmap pin $group { get_pins [lindex $pin 0] }]
-        insert_buffer -buffer_cell $se_cell -load_pins $pins -location [list $x $y] -buffer_name se_group
+        insert_buffer -buffer_cell $::se_cell -load_pins $pins -location [list $x $y] -buffer_name se_group
         incr se_buffers
     }
 }
 puts [format "scan enable: %d nets split among %d group buffers (at most %d loads within %.0f um)" \
-    $se_nets $se_buffers $se_max_loads $se_max_span]
+    $se_nets $se_buffers $::se_max_loads $::se_max_span]
