@@ -31,7 +31,7 @@ TOP_LATE_ORFS = $(TOP_ORFS) $(TOP_LATE_SETTINGS)
 # The views' content enters the keys, so the stages run in a second make once the views
 # exist: on a clean checkout the first make builds them, and their content is not known
 # while it reads this file.
-TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl view_derate.tcl scan_enable.tcl lane_ready.tcl clock.tcl clock_figures.tcl clock_balance.tcl) $(FLOW_DIR)/common/clock_vt.tcl \
+TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl view_derate.tcl scan_enable.tcl clock.tcl clock_figures.tcl clock_balance.tcl) $(FLOW_DIR)/common/clock_vt.tcl \
 	$(wildcard $(TOP_VIEW_FILES)),$(TOP_PLACE_KEY) $(subst ',,$(TOP_LATE_SETTINGS)))
 TOP_GRT_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,grt_pre.tcl grt_report.tcl),$(TOP_CTS_KEY))
 TOP_ROUTE_KEY := $(call hash,,$(TOP_GRT_KEY))
