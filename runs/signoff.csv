@@ -16,15 +16,15 @@ marten_rsi,timed_endpoints,15988
 marten_rsi,wire_length_um,379185
 rsi_port,bench_max_latency_cycles,9
 rsi_port,bench_port_mframes_per_s,148.81
-rsi_port,cell_area_um2,4605.52
+rsi_port,cell_area_um2,4606.14
 rsi_port,core_area_um2,19754.2
 rsi_port,die_area_um2,20435.3
 rsi_port,excepted_endpoints,0
 rsi_port,exceptions,2
-rsi_port,hold_slack_ns,0.000186
+rsi_port,hold_slack_ns,0.005148
 rsi_port,period_ns,1.12
-rsi_port,power_mw,30.2122
-rsi_port,setup_slack_ns,0.029177
+rsi_port,power_mw,30.2293
+rsi_port,setup_slack_ns,0.032344
 rsi_port,synth_cells,25988
 rsi_port,timed_endpoints,21796
-rsi_port,wire_length_um,241224
+rsi_port,wire_length_um,241537
