@@ -439,3 +439,63 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - see its record
      - :doc:`port_route`
+   * - P11
+     - rsi_port
+     - routed, GDS; scan-enable groups, input hold pads to 25 ps
+     - +24.4 (views)
+     - 0
+     - +14.7 (FF, global route)
+     - 0
+     - 0 (router)
+     - see S15
+     - :doc:`port_route`
+   * - S14
+     - rsi_port
+     - whole sign-off run on P11 (FAIL only on two pending rows with nothing under them)
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`port_route`
+   * - S15
+     - rsi_port
+     - whole sign-off run on P11 after removing those rows: SIGNOFF PASS
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`port_route`
+   * - T13
+     - marten_rsi
+     - stopped in the tree stage: lane ready trunks withdrawn; P10's views
+     - -130.4 (flow, tree stage)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - :doc:`top_route`
+   * - T12b
+     - marten_rsi
+     - global route trial on T12's tree: M6/M7 derated 10%
+     - not reached
+     - not reached
+     - not reached
+     - 111 (global route)
+     - not run
+     - not reached
+     - :doc:`top_route`
+   * - T12c
+     - marten_rsi
+     - global route trial: T12b and band cells padded
+     - not reached
+     - not reached
+     - not reached
+     - 91 (global route)
+     - not run
+     - not reached
+     - :doc:`top_route`

@@ -460,3 +460,55 @@ is a bound on the scan-enable distribution alone (its fanout or its
 layers), since a bound on every net (P9) brought in weak fanout buffers.
 The hold miss is one input by 0.6 ps, the size that an ECO on the routed
 database should mend; that stage is still a trial.
+
+P11: scan-enable groups and input hold pads
+-------------------------------------------
+
+Run P11 is the partition flow of ``11af5ef`` from the tree stage (the
+placement is P10's). Two changes against S13's misses:
+
+- Scan-enable groups (``flow/rsi_port/scan_enable.tcl``, sourced by the
+  global route stage's hook after repair): every net with more than 32
+  scan-enable loads, or with its scan-enable loads spread over more than
+  30 um, gives them to BUFx4f buffers of their own, one at the centre of
+  each group of at most 32 loads within 30 um, the groups found by halving
+  across the longer side. In P10 one BUFx16f (``wire6079``) drove 127
+  scan-enable pins over 16 x 35 um; its routed wire gave 0.39 ns.
+- Input hold pads (``flow/rsi_port/hold_pads.tcl``): the data inputs
+  (``mac_*``, ``desc_ready``, ``scan_in*``) are padded pin by pin up to
+  25 ps of hold at FF, 10 ps beyond the repair margin, for the paths from
+  those inputs only. A first start with a 25 ps margin for the whole
+  repair stopped at the tree stage: 5,603 endpoints short, and repair ran
+  out of buffers (RSZ-0060, worst -55.6 ps against the margin on
+  ``u_parser/in_data[71]``).
+
+Tree stage: 130 input pads on 130 endpoints (and the hop pads as in P10:
+1,236 on 146 endpoints). Global route: 2 more input pads; 70 nets split
+among 156 scan-enable group buffers; setup +15.2 ps at SS, hold +14.7 ps
+at FF; 4,356 hold buffers (6.89% of cell area); no overflow. Detailed
+route: 0 violations after 1 h 16 min on eight threads, 241,537 um of
+wire. Views: setup +24.4 ps at SS, register latency 219.4 to 307.6 ps at
+SS (mean 248.2 ps), 148.8 to 228.2 ps at FF.
+
+``signoff run signoff/rsi_port.toml -D port_flow=build/flow_p11/rsi_port -j 11
+--record`` (run S14) failed only on the two pending rows, which no longer
+had anything under them (electrical, slack: "nothing fails under the
+pending row ... remove the row"). With the rows removed from
+``signoff/pending`` (``7a3a09f``), the same command at ``-j 10`` (run S15):
+
+.. code-block:: text
+
+   SIGNOFF PASS rsi_port: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   slack       setup/func/SS +0.032344 ns, scan_lockup_0/Q to scan_out[0]; hold at FF +0.005148 ns
+   electrical  slew/func/SS 0 pins over; worst u_lookup/_1960_/A1 0.2574 ns (at most 0.32)
+   clocks      port_skew/func/SS/clk 0.053675 ns (at most 0.056); clock-pin slew 44.89 ps at TT (at most 60);
+               register skew 76.8 ps, mean latency 288.9 ps at SS
+   power       30.23 mW on the run test=workload, mode func, corner TT (estimate: fakeram models)
+   ir          VDD 0.414%, VSS 0.451% (at most 1)
+   mutants     2 of 2 items passed (survivors as listed in the README)
+
+figures: bench_port_mframes_per_s=148.81 bench_max_latency_cycles=9
+cell_area_um2=4606.1 wire_length_um=2.4154e+05 power_mw=30.229
+setup_slack_ns=0.032344 hold_slack_ns=0.005148 (``runs/signoff.csv``).
+The port register skew stands 2.3 ps inside its limit. The routed
+picture ``runs/rsi_port_route.png`` is drawn from P11's GDS.

@@ -701,3 +701,74 @@ stand in the band); that the padding is what fills the band at x 300 to
 500 um is the first suspect and was not checked. Freeing the kit's hold
 cells (HB*), which ``DONT_USE_CELLS`` bars with ``*xp*``, would pad with
 fewer cells. Nothing of T12 has been judged by sign-off.
+
+T13: lane ready trunks (stopped)
+--------------------------------
+
+Run T13 is the top flow of ``11af5ef`` from the tree stage on T12's
+placement and a copy of P10's views. Its tree stage first built a trunk
+for each lane ready input (``flow/marten_rsi/lane_ready.tcl``, withdrawn
+in ``e1fe878``): the placer's buffers behind the input buffer were taken
+out (21 on ``lane0_ready``, 28 on ``lane1_ready``), a BUFx12f repeater
+went every 60 um along the lowest band row each way from the input buffer,
+and the 643 loads of each lane were split into groups of at most 24 within
+20 um, each behind a BUFx6f at its centre fed from the nearest repeater
+(35 and 37 groups, 6 and 7 repeaters).
+
+On T12's placement with the trunk, estimated at placement with the
+platform's wire values, the path to ``u_skid7/head_data[79]`` read:
+
+.. code-block:: text
+
+   input94/Y (BUFx12)                     54.4 ps
+   lane1_ready_trunk_east_1 .. _7         43.0 40.8 46.5 54.4 51.4 47.4 40.0 ps
+   lane1_ready_group_31/Y (BUFx6f, 20)    38.7 ps
+   skid7 inverter, two placer buffers, AO21   116.7 ps
+   slack                                  -57.1 ps (ideal clocks)
+
+so each 60 um of trunk cost 40 to 54 ps at SS, 0.7 to 0.9 ps/um, no
+faster than the placer's own buffering (about 0.75 ps/um over 415 um in
+S10's path). The tree stage's repair then ended 130.4 ps short of setup on
+``u_skid7/head_data[90]`` (669 endpoints), where T12 without the trunk had
+ended +0.6 ps, and the run was stopped before global routing. The trunk is
+withdrawn.
+
+This was the third approach to ``lane1_ready`` after the next values
+precomputed for the ready select in the RTL (T6, T7) and the merger held
+at the centre (T11). What limits it: the pin stands at x 562 um and the
+farthest skid head at 1,011 um, and the ready select of the lane's 643
+loads needs about 0.7 ps/um at SS over that distance plus about 150 ps of
+local fan-out and select logic, against the 1,120 ps period less the
+560 ps budget, the 34 ps uncertainty and the register's setup (about
+500 ps). In S10 the skid7 heads were clocked 90 ps before the register
+from which the budget counts (``u_skid1/head_data[79]``, 583.7 ps at SS),
+so that skew, not the path alone, made the 62.7 ps miss; T12's tree stage
+balanced the top's register groups to within about 10 ps of the
+partitions' mean (flow analysis: setup +0.6 ps after repair), and its
+routed figure is not known. Skids at the centre, as the plan draws them, would bring
+the descriptors of all eight ports through the band (T11).
+
+T12b and T12c: the band at global routing
+-----------------------------------------
+
+Two global route trials on T12's tree-stage database (P8's views), each
+from a pre-route hook (``flow/marten_rsi/grt_pre.tcl``):
+
+.. code-block:: text
+
+   T12   platform derate 25% on every layer        M6 174 (2 at most in a cell)   total 177
+   T12b  M6 and M7 derated 10%                     M6 108 (6 at most)             total 111
+   T12c  T12b, lane cells and hold buffers padded  M6  90 (2 at most)             total 91
+
+The listed cells of T12b lie at x 367.65 um, y 171.6 to 176.7 um (the
+band), on nets of ``u_merger/u_lane0/u_grant_data``, the skid2 heads and
+hold and repair buffers, with a capacity of 17 to 22 tracks on M6. In the
+band at x 355 to 385 um the tree stage left 116 hold buffers (T10: 23;
+1,205 merger cells in both). The padding (7,300 cells, a site each side)
+moved cells at most 1.6 um. Both measures stay, and every global route of
+the stage now accepts the remaining overflow for the detailed router
+(``683fb60``), since the platform script stops on any overflow at each
+incremental route after repair and ``GLOBAL_ROUTE_ARGS`` reach only the
+first route. Detailed routing thus starts with some overflow on M6 in the
+band, which M6's 4.3% use over the die leaves the router room to resolve;
+its violation count decides.
