@@ -12,52 +12,49 @@ lanes to the host queue engine.
 
 ![marten_rsi placed](runs/marten_rsi_place.png)
 
-The design is **not signed off**. Both levels are routed to GDS from the
-current RTL. The partition's latest whole `signoff` run (S13, on run P10,
-the committed flow) fails two checks: 66 scan-enable pins over the 0.32 ns
-slew limit on one routed net, and hold by 0.6 ps at FF on one input; clock
-skew at the ports, clock-pin slew, drc, lvs, power and the rest pass, and
-run S12 (P9) passed 26 checks, slack among them. The top's latest whole run (S10,
-on T10 with the earlier partition P6) fails with 23 checks passed; its
-fixes since (placed abstract with SLVT implants, supply-stack geometry for
-M6.W.3 and M7.AUX.3, lockup clock buffers, early derates on the
-partitions' views, repair margins) are in the committed top flow, whose
-run T12 on P8's views stopped in global routing on overflow in the band.
-The lane ready inputs still miss setup at the far skids; a placement
-region that pulled the merger to the centre congested the band and was
-withdrawn (runs/top_route.rst).
+The partition `rsi_port` is signed off: run S15, `signoff run` on P11 (the
+committed partition flow of `11af5ef`), ended SIGNOFF PASS with 27 checks
+passed. The top `marten_rsi`, and so the design as a whole, is **not
+signed off**. The top's latest whole run (S10, on T10 with the earlier
+partition P6) fails with 23 checks passed; its fixes since (placed
+abstract with SLVT implants, supply-stack geometry for M6.W.3 and
+M7.AUX.3, lockup clock buffers, early derates on the partitions' views,
+repair margins, the band's global routing) are in the committed top flow,
+and run T14 takes it on P11's views (runs/top_route.rst). The lane ready
+inputs still miss setup at the far skids after three approaches (the
+ready as the registers' last select, the merger held at the centre, a
+repeater trunk).
 
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
 ![rsi_port routed](runs/rsi_port_route.png)
 
-The pictures are drawn from the GDS of T10 (top) and P7 (partition) by
+The pictures are drawn from the GDS of T10 (top) and P11 (partition) by
 `flow/common/gds_image.py`; the later runs were not drawn.
 
 ## Targets
 
 Slacks and power rest on the fakeram SRAM models and are estimates. Run
-names refer to [runs/index.rst](runs/index.rst). P9 and S12 come from the
-partition flow of `8532a1f` (P10 and S13, from `ad0e692`, fail as listed
-under Open); T10 and S10 from the top flow of `61b24da`
+names refer to [runs/index.rst](runs/index.rst). P11 and S15 come from the
+partition flow of `11af5ef`; T10 and S10 from the top flow of `61b24da`
 on P6's views (P6: partition flow of `127950e` with the final stage of
 `44d484d`). Flat figures are `make targets` on S10's netlist and
 parasitics with S6's for each partition copy (P6).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S12 |
+| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S15 |
 | Latency, last beat in to descriptor out | at most 10 cycles | 9 | same run |
-| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +29.2 ps (P9), +30.1 ps (P8); marten_rsi: -62.7 ps on `lane1_ready` to the skid head registers (174 endpoints); flat: -17.3 ps (`u_port7` scan lockup to `scan_out[0]`) | S12, S11, S10, flat T10 |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +0.19 ps (P9), -6.1 ps at FF (P8, two scan inputs); marten_rsi: -1.7 ps at FF (skid4 tail to head scan inputs, 9 endpoints); flat: -27.0 ps at SS (`u_port5` `desc_data[111]` to the skid5 tail) | S12, S11, S10, flat T10 |
-| Partition utilisation | 52% (within 2 points) | 51.5% routed (cells 4,482.9, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core); P9: 52.1% from S12's cell area of 4,605.5 um2 | P6, `make targets`; S12 |
+| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +32.3 ps (P11); marten_rsi: -62.7 ps on `lane1_ready` to the skid head registers (174 endpoints); flat: -17.3 ps (`u_port7` scan lockup to `scan_out[0]`) | S15, S10, flat T10 |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +5.1 ps at FF (P11); marten_rsi: -1.7 ps at FF (skid4 tail to head scan inputs, 9 endpoints); flat: -27.0 ps at SS (`u_port5` `desc_data[111]` to the skid5 tail) | S15, S10, flat T10 |
+| Partition utilisation | 52% (within 2 points) | 52.1% routed (cells 4,606.1, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core) | S15's cell area; taps and core from P6's `make targets` |
 | Top channels | at most 12 um | 12.00 um | T10, `make targets` |
 | SLVT share of cells | at most 25% | 2.72% rsi_port, 3.25% marten_rsi, 2.77% flat | P6, T10 |
 | Insertion delay | at most 600 ps | 611.9 ps flat at SS in func mode (600.4 ps in shift): missed | flat clock report, T10 with P6 |
 | Skew over all registers | at most 100 ps | 115.8 ps flat at SS in func mode (102.8 ps in shift, 85.2 ps at FF): missed | same |
 | Tap arrival spread, both corners | within 15 ps | 9.8 ps (SS), 8.3 ps (FF) flat | same |
-| Hold buffers | under 10% of cell area | 5.42% rsi_port (P6), 4.08% marten_rsi, 5.31% flat | P6, T10 |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone and the top alone pass sign-off's ir (S12, S10). Flat on the T6 placement with each copy at 29.17 mW: 3.09% (VDD) with T7's M8 grid, 2.21% with M8 straps of 0.6 um at 2.5 um | `make flat-ir` |
+| Hold buffers | under 10% of cell area | 6.89% rsi_port (P11, global route), 4.08% marten_rsi, 5.31% flat | P11, T10 |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone (VDD 0.41%, VSS 0.45%, S15) and the top alone pass sign-off's ir (S10). Flat on the T6 placement with each copy at 29.17 mW: 3.09% (VDD) with T7's M8 grid, 2.21% with M8 straps of 0.6 um at 2.5 um | `make flat-ir` |
 
 ## Status
 
@@ -67,7 +64,8 @@ of both levels, the self-checking testbench (passing at both levels in
 reset check, the constraints of both levels in both modes, the scan shift
 simulation of every chain of both levels (the partition's in CI), the
 both levels routed to GDS from the current RTL with whole `signoff` runs
-(partition P9: S12; top T10: S10), flat timing and the target checks.
+(partition P11: S15, SIGNOFF PASS; top T10: S10), flat timing and the
+target checks.
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Four changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -83,26 +81,22 @@ report, a review or a failing test, recorded in `runs/`.
 Outline for 52% utilisation: the partition's core width allows for the
 growth of its cell area from the floorplan to routing measured in R3
 (13.6%). P4 came out at 125.28 x 157.68 um of core (19,754.2 um2), die
-126.14 x 162.00 um, and 51.4% after routing (P6 51.5%, P9 52.1%). The
+126.14 x 162.00 um, and 51.4% after routing (P6 51.5%, P11 52.1%). The
 top strip that follows with 12 um channels and bands is 8 x 126.14 + 9 x
 12 um = 1,117.15 um by 179.28 um, built and routed in run T10.
 
 Open:
 
-- Partition (P10, S13): 66 scan-enable pins at up to 0.39 ns of slew
-  (0.41 ns at FF; 0.32 allowed) on one routed net, as in P8, which a 35%
-  slew margin did not reach; and hold -0.6 ps at FF from `mac_bytes[2]`.
-  A bound on every net's fanout (P9) mended the first and brought in weak
-  fanout buffers (502 slews at SS), so the next step is a bound on the
-  scan-enable distribution alone; the hold miss is for the routed-database
-  ECO, which is still a trial.
-- Top: `lane1_ready` setup at SS (-62.7 ps in S10): the ready input is the
-  last select of every skid head of its lane, and its 490 ps path from the
-  pin to the skid7 heads crosses up to 415 um of the band in twelve
-  buffers. Holding the merger within 230 um of the centre congested the
-  band (8,966 overflows at placement) and was withdrawn (T11). The next
-  step is a faster ready distribution (upper-layer wiring or a dedicated
-  buffer trunk to each skid), not the skids' position alone.
+- Top: `lane1_ready` setup at SS (-62.7 ps in S10), pending after three
+  approaches: the ready as the skid registers' last select (T6, T7), the
+  merger held within 230 um of the centre (T11: 8,966 overflows in the
+  band at placement), and a repeater trunk along the band (T13: 40 to
+  54 ps per 60 um at SS, 130 ps short at the tree stage, withdrawn). The
+  pin stands at x 562 um and the farthest skid heads at 1,011 um; at
+  about 0.7 ps/um at SS plus 150 ps of local fan-out and select, the path
+  needs about what the 560 ps budget leaves (about 500 ps), so the skew of
+  the skid heads against the budget's reference register decides it (90 ps
+  early in S10).
 - Top, fixed in the flow and not yet judged by a whole run: the placed
   abstract's SLVT implants (macros), the supply stacks' M7 bends and short
   M6 fills (drc M7.AUX.3 and M6.W.3; both counts were 0 on a regenerated
