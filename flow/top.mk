@@ -33,7 +33,13 @@ TOP_LATE_ORFS = $(TOP_ORFS) $(TOP_LATE_SETTINGS)
 # while it reads this file.
 TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl view_derate.tcl scan_enable.tcl clock.tcl clock_figures.tcl clock_balance.tcl) $(FLOW_DIR)/common/clock_vt.tcl \
 	$(wildcard $(TOP_VIEW_FILES)),$(TOP_PLACE_KEY) $(subst ',,$(TOP_LATE_SETTINGS)))
-TOP_GRT_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,grt_pre.tcl grt_report.tcl),$(TOP_CTS_KEY))
+# The global route stage leaves its overflow to the detailed router (grt_pre.tcl), and the
+# platform script's antenna repair then drops the global routes (EST-0005 at the next
+# parasitics estimate: run T14, and a scratch session on T12c's database). That repair is
+# skipped here; T10 found no antenna violation at global or detailed routing, and the
+# detailed route stage still checks and repairs antennas.
+TOP_GRT_SETTINGS = SKIP_ANTENNA_REPAIR=1
+TOP_GRT_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,grt_pre.tcl grt_report.tcl),$(TOP_CTS_KEY) $(TOP_GRT_SETTINGS))
 TOP_ROUTE_KEY := $(call hash,,$(TOP_GRT_KEY))
 TOP_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,final_report.tcl final_figures.tcl),$(TOP_ROUTE_KEY))
 
@@ -54,7 +60,7 @@ $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): | $(TOP_STAMPS)/place.$(TOP_PLACE_KEY) $(TOP_V
 
 $(TOP_STAMPS)/grt.$(TOP_GRT_KEY): | $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 	rm -f $(TOP_STAMPS)/grt.* $(TOP_STAMPS)/route.* $(TOP_STAMPS)/final.*
-	$(TOP_LATE_ORFS) do-5_1_grt
+	$(TOP_LATE_ORFS) $(TOP_GRT_SETTINGS) do-5_1_grt
 	mkdir -p $(@D) && touch $@
 
 $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt.$(TOP_GRT_KEY)

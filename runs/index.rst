@@ -499,3 +499,13 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - not run
      - not reached
      - :doc:`top_route`
+   * - T14
+     - marten_rsi
+     - failed at the end of the global route stage (EST-0005 after antenna repair); top flow on P11's views
+     - -24.6 (flow, global route)
+     - -3,262 (flow, global route)
+     - +10.4 (flow, global route, against a 15 ps margin)
+     - 113 (global route, accepted)
+     - not run
+     - not reached
+     - :doc:`top_route`

@@ -772,3 +772,65 @@ incremental route after repair and ``GLOBAL_ROUTE_ARGS`` reach only the
 first route. Detailed routing thus starts with some overflow on M6 in the
 band, which M6's 4.3% use over the die leaves the router room to resolve;
 its violation count decides.
+
+T14: the committed top flow on P11's views
+------------------------------------------
+
+Run T14 is the top flow of ``683fb60`` in ``build/flow_p11`` (both levels in
+one folder, so that the top reads P11's views and merges P11's GDS), from
+the tree stage on T12's placement (the placed abstract is the same for P8
+to P11).
+
+Tree stage (42 min; the balance on global routes 41 min): the view check
+passed (SDC 0.80; P11's views 0.830 at SS, ``cfg_out_req[35]``, and 0.885
+at FF, ``desc_valid``); the lockup latches of u_port1 and u_port4 stood
+55 and 88 um from their taps and got a buffer beside them. After balancing
+and repair:
+
+.. code-block:: text
+
+   slow taps (early/late ps): u_port0 227.3/255.6 u_port1 227.3/255.6 u_port2 219.5/247.0 u_port3 218.9/246.2
+                              u_port4 232.4/261.7 u_port5 230.8/259.7 u_port6 247.1/278.4 u_port7 245.1/275.9
+   slow tap spread 32.1 ps late, 28.2 ps early; clk pin to tap 278.4 ps at most
+   slow partitions' mean latency 538.5 ps, top registers' mean 540.3 ps, skew 1.8 ps
+   fast tap spread 31.9 ps late, 28.1 ps early; clk pin to tap 181.2 ps at most
+   fast partitions' mean latency 371.2 ps, top registers' mean 326.0 ps, skew -45.2 ps
+
+The tap spread on the tree stage's balancing route is 32.1 ps, where T12
+and T13 read 12.7 and 11.9 ps on the same H-tree script: u_port6 and
+u_port7 (one level-2 arm) come 31 ps after u_port2 and u_port3. The tree's
+arms are equal by construction, so the difference lies in the arms' global
+routes; it was not diagnosed further in this run, and the specification's
+15 ps is missed at this stage. The tree stage's repair ended 112.3 ps short
+of setup on ``u_port0/cfg_in_req[2]`` (30 endpoints, flow analysis; the
+chain request leaves ``u_chain_ends`` at the centre through two BUFx3 over
+about 480 um), and hold repair stopped 35.5 ps short of its 15 ps margin
+on ``u_skid2/tail_data[68]``.
+
+Global route stage: the pre-route hook padded 7,370 lane and hold cells;
+the first route ended with 113 overflows (M6 106, at most 4 in a cell),
+which the stage now accepts. Slew repair took 29 min (repair_design), and
+the timing repair ended with setup 24.6 ps short on the skid7 heads
+(``lane1_ready``; 346 endpoints; the chain request paths no longer the worst) and
+hold within 4.6 ps of its 15 ps margin (``u_skid2/tail_data[70]``).
+
+The stage then failed after 2 h 2 min, before writing its database: after
+the incremental routes (each with GRT-0115, overflow accepted) the platform
+script's antenna repair reported no violation, and the next
+``estimate_parasitics -global_routing`` stopped with EST-0005 ("Run
+global_route before estimating parasitics"), so the global routes were
+gone by then. T14 stopped there; the top was not detailed-routed or judged
+by sign-off in this run. The timing repair alone took 77 min (4,635 s), of
+which most went to the skid heads' setup, which it could not mend, and to
+the skid tails' hold.
+
+A scratch session on T12c's pre-route database (P8's views) repeated the
+sequence: a first route and an incremental route, both with the overflow
+accepted, each left routes that ``estimate_parasitics -global_routing``
+read; after ``repair_antennas -iterations 5`` (no diode cell in the kit:
+GRT-0246) the same estimate stopped with EST-0005. The top's global route
+stage therefore skips the platform's antenna repair
+(``SKIP_ANTENNA_REPAIR=1``, in the stage's own key, so that T14's tree
+stage stands); T10 had no antenna violation at either routing stage, and
+the detailed route stage keeps its own antenna check and repair. The next
+start of T14 is its global route stage.

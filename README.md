@@ -20,7 +20,8 @@ partition P6) fails with 23 checks passed; its fixes since (placed
 abstract with SLVT implants, supply-stack geometry for M6.W.3 and
 M7.AUX.3, lockup clock buffers, early derates on the partitions' views,
 repair margins, the band's global routing) are in the committed top flow,
-and run T14 takes it on P11's views (runs/top_route.rst). The lane ready
+and its run on P11's views (T14) stopped at the end of global routing
+(runs/top_route.rst). The lane ready
 inputs still miss setup at the far skids after three approaches (the
 ready as the registers' last select, the merger held at the centre, a
 repeater trunk).
@@ -101,13 +102,17 @@ Open:
   abstract's SLVT implants (macros), the supply stacks' M7 bends and short
   M6 fills (drc M7.AUX.3 and M6.W.3; both counts were 0 on a regenerated
   grid of T10's floorplan), the lockup latches' clock buffers (clock slew),
-  the repair margins (the 1.7 ps hold and 1% slew misses), and the early
-  derates on the partitions' views. T12 (top flow of this state on P8's
-  views) stopped in the global route stage on 177 overflows in the band
-  (x 300 to 500 um), where T10 had none; the hold padding that the early
-  derates add at the descriptor hops is the first suspect, not yet
-  checked.
-- Levels: the top is to be rebuilt on the partition run that passes.
+  the repair margins (the 1.7 ps hold and 1% slew misses), the early
+  derates on the partitions' views, and the band's global routing (M6 and
+  M7 derated 10%, lane cells and hold buffers padded; T12c still left 91
+  overflows on M6 in the band, which the stage now leaves to the detailed
+  router). Run T14 took this flow on P11's views and failed at the end
+  of its global route stage: after the overflow-accepting routes and the
+  platform's antenna repair, the global routes were gone (EST-0005), so
+  the top was not routed or judged by sign-off in this session
+  (runs/top_route.rst). Its tree stage read a tap spread of 32.1 ps at SS
+  on its balancing route (T12: 12.7 ps; limit 15 ps), not yet diagnosed.
+- Levels: the top is to be rebuilt on P11, the partition run that passes (T14 stopped in global routing).
 - Flat, T10 with P6: insertion delay 611.9 ps and register skew 115.8 ps
   at SS (limits 600 and 100 ps); setup -17.3 ps (a partition's scan
   lockup to `scan_out[0]`); hold -27.0 ps at SS on the descriptor hops and
