@@ -800,8 +800,10 @@ The tap spread on the tree stage's balancing route is 32.1 ps, where T12
 and T13 read 12.7 and 11.9 ps on the same H-tree script: u_port6 and
 u_port7 (one level-2 arm) come 31 ps after u_port2 and u_port3. The tree's
 arms are equal by construction, so the difference lies in the arms' global
-routes; it was not diagnosed further in this run, and the specification's
-15 ps is missed at this stage. The tree stage's repair ended 112.3 ps short
+routes. A scratch global route of T14's tree-stage database put each tap
+buffer's net to its partition's clock pin at 6.8 to 10.3 um of guides, so
+the tap nets do not explain it; the arms' own routes were not read in this
+session, and the specification's 15 ps is missed at this stage. The tree stage's repair ended 112.3 ps short
 of setup on ``u_port0/cfg_in_req[2]`` (30 endpoints, flow analysis; the
 chain request leaves ``u_chain_ends`` at the centre through two BUFx3 over
 about 480 um), and hold repair stopped 35.5 ps short of its 15 ps margin
