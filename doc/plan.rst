@@ -173,6 +173,17 @@ granted at once. A descriptor at the head of its skid buffer is granted
 within 4 cycles, because at most the other three ports of its lane go
 first.
 
+Each lane's output stage holds two entries, the lane register and a spare
+behind it, so that ``lane<j>_ready`` reaches only that stage. The arbiter
+grants whenever the spare is empty, which is a register, and the spare
+fills only while the lane register waits for ready; the lane register takes
+the spare first once ready returns. With the lane ready the spare stays
+empty, and the timing below is unchanged. The skid buffers, spread over
+about 450 um of the north band, therefore see a registered ready: in run
+T15 the ready input selected the next value of about 640 registers (four skid
+heads of 126 bits and the lane register of 128) across that run
+within the 560 ps after its budget and missed setup by 49.7 ps (S17).
+
 A frame that gets a descriptor has at least 4 beats, and the next frame of
 the port starts after its last beat, so the last beats of one port's
 frames are at least 4 cycles apart. Suppose the port's previous descriptor

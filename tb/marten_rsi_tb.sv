@@ -146,6 +146,7 @@ module marten_rsi_tb;
   bit [1:0] last_ready;
   bit [127:0] last_data [2];
   longint first_valid [2];
+  longint grant_bound [2];
   int drops [8];
   int last_grant [2];
   int order_checks;
@@ -232,11 +233,12 @@ module marten_rsi_tb;
     port = 4 * lane + int'(data[127:126]);
     skipped = 0;
 
-    // round robin: a port passed over must have had nothing waiting; the oldest descriptor
-    // of a port has surely reached its skid buffer 10 cycles after its frame's last beat
+    // round robin: a port passed over must have had nothing waiting when the beat could
+    // first have been granted; the oldest descriptor of a port has surely reached its skid
+    // buffer 10 cycles after its frame's last beat
     if (!lane_tolerant[lane] && grant_known[lane]) begin
       for (int other = 4 * lane; other < 4 * lane + 4; other++)
-        if (other != port && expected[other].size() > 0 && expected[other][0].last + 10 < first_valid[lane]) begin
+        if (other != port && expected[other].size() > 0 && expected[other][0].last + 10 < grant_bound[lane]) begin
           order_checks++;
           break;
         end
@@ -245,7 +247,7 @@ module marten_rsi_tb;
         other = 4 * lane + (last_grant[lane] + step) % 4;
         if (other == port)
           break;
-        if (expected[other].size() > 0 && expected[other][0].last + 10 < first_valid[lane]) begin
+        if (expected[other].size() > 0 && expected[other][0].last + 10 < grant_bound[lane]) begin
           fail($sformatf("lane %0d granted port %0d after port %0d while port %0d waited",
                          lane, port, 4 * lane + last_grant[lane], other));
           return;
@@ -319,6 +321,13 @@ module marten_rsi_tb;
         if (lane_data[lane] != last_data[lane])
           fail($sformatf("lane %0d data changed while waiting for ready", lane));
       end else if (lane_valid[lane]) begin
+        // The merger holds at most one beat behind the one on the lane, and takes it only
+        // while that one waits for ready: a beat that follows a beat which waited may have
+        // been granted from the first cycle of the one before.
+        if (last_valid[lane] && last_ready[lane] && first_valid[lane] < cycle - 1)
+          grant_bound[lane] = first_valid[lane];
+        else
+          grant_bound[lane] = cycle;
         first_valid[lane] = cycle;
       end
       if (lane_valid[lane] && lane_ready[lane])
@@ -964,6 +973,7 @@ module marten_rsi_tb;
       measure_last[port] = 0;
     end
     first_valid = '{0, 0};
+    grant_bound = '{0, 0};
     last_grant = '{0, 0};
     grant_known = 2'b00;
     order_checks = 0;

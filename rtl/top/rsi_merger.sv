@@ -19,10 +19,10 @@ module rsi_merger
 
   logic [7:0]                 head_valid;
   logic [7:0][DESC_WIDTH-1:0] head_data;
-  logic [7:0]                 take_ready;
-  logic [7:0]                 take_idle;
+  logic [7:0]                 take;
 
-  // skid buffers at the centre
+  // A skid buffer for each port. lane_ready reaches only the lanes' output
+  // stages, whose spare entries let the skid buffers see a registered ready.
   rsi_merger_skid u_skid0 (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -32,9 +32,7 @@ module rsi_merger
     .desc_data  (desc_data[0]),
     .head_valid (head_valid[0]),
     .head_data  (head_data[0]),
-    .take_ready (take_ready[0]),
-    .take_idle  (take_idle[0]),
-    .lane_ready (lane0_ready)
+    .take       (take[0])
   );
 
   rsi_merger_skid u_skid1 (
@@ -46,9 +44,7 @@ module rsi_merger
     .desc_data  (desc_data[1]),
     .head_valid (head_valid[1]),
     .head_data  (head_data[1]),
-    .take_ready (take_ready[1]),
-    .take_idle  (take_idle[1]),
-    .lane_ready (lane0_ready)
+    .take       (take[1])
   );
 
   rsi_merger_skid u_skid2 (
@@ -60,9 +56,7 @@ module rsi_merger
     .desc_data  (desc_data[2]),
     .head_valid (head_valid[2]),
     .head_data  (head_data[2]),
-    .take_ready (take_ready[2]),
-    .take_idle  (take_idle[2]),
-    .lane_ready (lane0_ready)
+    .take       (take[2])
   );
 
   rsi_merger_skid u_skid3 (
@@ -74,9 +68,7 @@ module rsi_merger
     .desc_data  (desc_data[3]),
     .head_valid (head_valid[3]),
     .head_data  (head_data[3]),
-    .take_ready (take_ready[3]),
-    .take_idle  (take_idle[3]),
-    .lane_ready (lane0_ready)
+    .take       (take[3])
   );
 
   rsi_merger_skid u_skid4 (
@@ -88,9 +80,7 @@ module rsi_merger
     .desc_data  (desc_data[4]),
     .head_valid (head_valid[4]),
     .head_data  (head_data[4]),
-    .take_ready (take_ready[4]),
-    .take_idle  (take_idle[4]),
-    .lane_ready (lane1_ready)
+    .take       (take[4])
   );
 
   rsi_merger_skid u_skid5 (
@@ -102,9 +92,7 @@ module rsi_merger
     .desc_data  (desc_data[5]),
     .head_valid (head_valid[5]),
     .head_data  (head_data[5]),
-    .take_ready (take_ready[5]),
-    .take_idle  (take_idle[5]),
-    .lane_ready (lane1_ready)
+    .take       (take[5])
   );
 
   rsi_merger_skid u_skid6 (
@@ -116,9 +104,7 @@ module rsi_merger
     .desc_data  (desc_data[6]),
     .head_valid (head_valid[6]),
     .head_data  (head_data[6]),
-    .take_ready (take_ready[6]),
-    .take_idle  (take_idle[6]),
-    .lane_ready (lane1_ready)
+    .take       (take[6])
   );
 
   rsi_merger_skid u_skid7 (
@@ -130,9 +116,7 @@ module rsi_merger
     .desc_data  (desc_data[7]),
     .head_valid (head_valid[7]),
     .head_data  (head_data[7]),
-    .take_ready (take_ready[7]),
-    .take_idle  (take_idle[7]),
-    .lane_ready (lane1_ready)
+    .take       (take[7])
   );
 
   // lane 0 serves ports 0 to 3, lane 1 ports 4 to 7
@@ -142,8 +126,7 @@ module rsi_merger
     .scan_en    (scan_en),
     .head_valid (head_valid[3:0]),
     .head_data  (head_data[3:0]),
-    .take_ready (take_ready[3:0]),
-    .take_idle  (take_idle[3:0]),
+    .take       (take[3:0]),
     .lane_valid (lane0_valid),
     .lane_ready (lane0_ready),
     .lane_data  (lane0_data)
@@ -155,8 +138,7 @@ module rsi_merger
     .scan_en    (scan_en),
     .head_valid (head_valid[7:4]),
     .head_data  (head_data[7:4]),
-    .take_ready (take_ready[7:4]),
-    .take_idle  (take_idle[7:4]),
+    .take       (take[7:4]),
     .lane_valid (lane1_valid),
     .lane_ready (lane1_ready),
     .lane_data  (lane1_data)

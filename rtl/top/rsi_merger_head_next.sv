@@ -4,13 +4,11 @@ module rsi_merger_head_next
   input  logic                  head_valid,
   input  logic                  tail_valid,
   input  logic                  push,
-  input  logic                  pop_ready,
-  input  logic                  pop_idle,
+  input  logic                  pop,
   input  logic [DESC_WIDTH-1:0] head_data,
   input  logic [DESC_WIDTH-1:0] tail_data,
   input  logic [DESC_WIDTH-1:0] desc_data,
-  output logic [DESC_WIDTH-1:0] ready_data,
-  output logic [DESC_WIDTH-1:0] idle_data
+  output logic [DESC_WIDTH-1:0] next_data
 );
 
   logic [DESC_WIDTH-1:0] pop_data;
@@ -30,7 +28,6 @@ module rsi_merger_head_next
   // next head without a pop
   assign stay_data = (push && !head_valid) ? desc_data : head_data;
 
-  assign ready_data = pop_ready ? pop_data : stay_data;
-  assign idle_data = pop_idle ? pop_data : stay_data;
+  assign next_data = pop ? pop_data : stay_data;
 
 endmodule

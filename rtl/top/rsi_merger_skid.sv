@@ -11,9 +11,7 @@ module rsi_merger_skid
 
   output logic                  head_valid,
   output logic [DESC_WIDTH-1:0] head_data,
-  input  logic                  take_ready,
-  input  logic                  take_idle,
-  input  logic                  lane_ready
+  input  logic                  take
 );
 
   logic                  tail_valid;
@@ -27,15 +25,12 @@ module rsi_merger_skid
   logic                  tail_valid_next;
   logic                  head_clk;
   logic                  tail_clk;
-  logic                  pop_ready;
-  logic                  pop_idle;
-  logic [DESC_WIDTH-1:0] head_ready_data;
-  logic [DESC_WIDTH-1:0] head_idle_data;
+  logic [DESC_WIDTH-1:0] head_next_data;
 
+  // The lane takes a head only into an output stage that has room, and that room is a
+  // register of the lane, so no input of the block reaches these registers.
   assign push = desc_valid && desc_ready;
-  assign pop_ready = take_ready && head_valid;
-  assign pop_idle = take_idle && head_valid;
-  assign pop = lane_ready ? pop_ready : pop_idle;
+  assign pop = take && head_valid;
 
   // The head is always the older entry. The tail fills only behind a head
   // that stays, and moves up when the head is taken.
@@ -60,10 +55,8 @@ module rsi_merger_skid
   end
 
   // entries
-  // The gates open on anything that could load an entry, and the choice
-  // that depends on the lane's ready is a select at the registers, because
-  // a gate's enable must settle long before its registers' clock edge. The
-  // tail may take the input while it stays invalid.
+  // The head's gate opens on anything that could load it. The tail may take
+  // the input while it stays invalid.
   rsi_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (tail_valid || desc_valid),
@@ -71,24 +64,19 @@ module rsi_merger_skid
     .gated_clk   (head_clk)
   );
 
-  // The next head for lane_ready high and for it low come from a module of
-  // their own, so that synthesis keeps lane_ready as the last select ahead
-  // of the registers.
   rsi_merger_head_next u_head_next (
     .head_valid (head_valid),
     .tail_valid (tail_valid),
     .push       (push),
-    .pop_ready  (pop_ready),
-    .pop_idle   (pop_idle),
+    .pop        (pop),
     .head_data  (head_data),
     .tail_data  (tail_data),
     .desc_data  (desc_data),
-    .ready_data (head_ready_data),
-    .idle_data  (head_idle_data)
+    .next_data  (head_next_data)
   );
 
   always_ff @(posedge head_clk) begin
-    head_data <= lane_ready ? head_ready_data : head_idle_data;
+    head_data <= head_next_data;
   end
 
   rsi_clock_gate u_tail_gate (

@@ -71,7 +71,7 @@ both levels routed to GDS from the current RTL with whole `signoff` runs
 (partition P11: S15, SIGNOFF PASS; top T15: S16, SIGNOFF FAIL), flat
 timing and the target checks on the routed design.
 
-RTL freeze: the RTL is frozen from commit `713ab09`. Four changes came
+RTL freeze: the RTL is frozen from commit `713ab09`. Five changes came
 from reports since: the time hop registers `time_in` at the partition's
 pins (run G2, `runs/port_route.rst`); the merger's lane ready selects at
 the registers instead of in clock-gate enables (run T4); the next head and
@@ -79,7 +79,11 @@ the granted entry come from modules of their own (T6 sign-off, -170.8 ps
 on `lane0_ready`); and each skid and lane register chooses with
 `lane_ready` between two precomputed next values (T7's placement, where
 the take still crossed the north band through four gates). The last two
-are in `runs/top_route.rst`. A later RTL change needs a reason from a
+are in `runs/top_route.rst`. The fifth gives each lane an output stage
+of two entries, so that `lane_ready` reaches only that stage and the skid
+buffers see a registered ready (S17's setup report: -49.7 ps from
+`lane0_ready` across the north band; `runs/top_route.rst`, T16). A later
+RTL change needs a reason from a
 report, a review or a failing test, recorded in `runs/`.
 
 Outline for 52% utilisation: the partition's core width allows for the
