@@ -100,12 +100,19 @@ proc group_means {groups corner} {
 }
 
 # The top's registers are grouped by the clock gate nearest them. A common delay ahead of
-# each local root brings its latest group to the partitions' mean latency at the slow corner,
-# and each other group gets its own delay at the top of its branch (above its gate, so that
-# the gate's enable keeps its timing). The tree builder balances gated branches only
-# against themselves, so the common delay alone would leave them apart.
+# each local root brings its latest group to the partitions' mean register latency at the
+# slow corner, and each other group gets its own delay at the top of its branch (above its
+# gate, so that the gate's enable keeps its timing). The tree builder balances gated
+# branches only against themselves, so the common delay alone would leave them apart.
+# The target is the taps' arrival plus the mean register latency that the partition's view
+# session measured. Up to run T16 it was the taps plus the view's longest clock path (293 ps
+# at SS against a mean of 236 ps): in S17 the top's registers then reached 541.9 ps flat,
+# 24 ps after the partitions' latest registers, and the register skew over the flat design
+# was 114.9 ps (limit 100).
 set slow [lindex [corner_names] 0]
-set target [partition_latency $slow]
+set target [partition_mean_latency $slow]
+puts [format "clock balance: target %.1f ps at %s (partitions' latest registers at %.1f ps)" \
+    $target $slow [partition_latency $slow]]
 set groups {}
 set paths {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {

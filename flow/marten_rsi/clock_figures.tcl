@@ -52,7 +52,35 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# mean register latency of the partitions at a corner: tap arrival plus the view's insertion
+# the partition's own mean register latency at a corner, midway between early and late as
+# ::clock_arrival::latencies takes it, in ps: the view's session reports the mean late
+# arrival (views.tcl), which is divided here by the partition SDC's late derate
+proc partition_register_mean {corner} {
+    set file $::env(PORT_ABSTRACT)/rsi_port_$corner.timing.txt
+    if {![file exists $file]} { error "clock figures: $file is missing" }
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp "$corner: register clock latency \\S+ to \\S+ ps, mean (\[0-9.\]+) ps, skew \\S+ ps \\(late derate\\)" $text -> mean]} {
+        error "clock figures: no mean register latency in $file"
+    }
+    set channel [open [file dirname $::env(FLOW_DIR)]/constraints/rsi_port.sdc]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_timing_derate -late ([0-9.]+) -cell_delay\n} $text -> derate]} {
+        error "clock figures: no late cell derate in the partition's SDC"
+    }
+    return [expr {$mean / $derate}]
+}
+
+# mean register latency of the partitions at a corner: tap arrival plus the view's mean
+# register latency (the target of the top's own registers)
+proc partition_mean_latency {corner} {
+    set mids [lmap name [partition_instances] {mean [rise_arrival $name/clk $corner]}]
+    return [expr {[mean $mids] + [partition_register_mean $corner]}]
+}
+
+# latest register latency of the partitions at a corner: tap arrival plus the view's insertion
 proc partition_latency {corner} {
     set mids [lmap name [partition_instances] {mean [rise_arrival $name/clk $corner]}]
     return [expr {[mean $mids] + [partition_insertion $corner]}]
@@ -75,14 +103,14 @@ proc report_clock_figures {{title ""}} {
         set registers [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
             expr {[dict get $corners $corner] * 1e12}
         }]
-        set partitions [partition_latency $corner]
+        set partitions [partition_mean_latency $corner]
         puts [format "  %s taps (early/late ps):%s" $corner $line]
         puts [format "  %s tap spread %.1f ps late, %.1f ps early; clk pin to tap %.1f ps at most" $corner \
             [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$late]}] \
             [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}] \
             [expr {[tcl::mathfunc::max {*}$late] - $port}]]
-        puts [format "  %s partition insertion %.1f ps (Liberty), partitions' mean latency %.1f ps, top registers' mean %.1f ps, skew %.1f ps" \
-            $corner [partition_insertion $corner] $partitions $top [expr {$top - $partitions}]]
+        puts [format "  %s partition insertion %.1f ps (Liberty), partitions' mean register latency %.1f ps (latest %.1f ps), top registers' mean %.1f ps, skew %.1f ps" \
+            $corner [partition_insertion $corner] $partitions [partition_latency $corner] $top [expr {$top - $partitions}]]
         puts [format "  %s top registers (%d) from %.1f to %.1f ps" $corner [llength $registers] \
             [tcl::mathfunc::min {*}$registers] [tcl::mathfunc::max {*}$registers]]
     }
