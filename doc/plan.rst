@@ -803,7 +803,8 @@ manual defines them, and it tests each partition where it stands.
        phase of the handshake, with an access in the first cycle after
    * - ``reset_apb``
      - ``presetn`` alone, likewise, including a transfer that waits for
-       the initialiser
+       the initialiser, and ``TOP_STATUS`` read in the first and second
+       ``pclk`` cycles after the APB side leaves reset
    * - ``reset_both``
      - Both resets together from a random start state
    * - ``short_frames``

@@ -325,6 +325,16 @@ def reset_apb(case):
         case.wait_apb(sync=False)
     case.quiet()
 
+    # status in the second cycle out of reset
+    # a read set up three pclk cycles after presetn is seen high is answered in the first or second
+    # cycle after the apb side leaves reset, by where the rise falls in its pclk cycle, and the
+    # synchronised ack and busy read high in both, so the release steps through a whole pclk cycle
+    for delay in range(9):
+        case.apb_reset(delay)
+        case.emit("AD", 3)
+        case.emit("AR", TOP, "%x" % TOP_STATUS, "c", "e", OK, 0)
+        case.wait_apb()
+
     # presetn while an access waits for the initialiser, then a write at once; the old access
     # starts once the bridge sees the core out of reset, so that the core side really holds it
     for delay in range(40, 330, 18):

@@ -136,16 +136,13 @@ Open:
 - The partition's routed-database ECO (`make flow-port-eco`, with new
   wires) is still a trial; the top's ECO swaps threshold voltages only.
 
-Known weaknesses: mutant survivors in the top's draw (the first flop of
-the APB side's busy synchroniser losing its reset, seen only in a
-`TOP_STATUS` read in the first `pclk` cycle after the APB reset) and in
-the partition's draw (`~in_sop` stuck at 1 in the parser's beat count, one
-bit of a SEC-DED syndrome constant, the octet bypass's match stuck at 1,
-`inject_taken` stuck at 0 in the error injection, and `output_free`
-stuck at 0 in the descriptor's accept); each needs a bench
-run that reaches it. Table writes that land between the probes of one
-frame, and the wrap of the 32-bit event counts, are not checked by the
-bench.
+Known weaknesses: mutant survivors in the partition's draw (`~in_sop`
+stuck at 1 in the parser's beat count, one bit of a SEC-DED syndrome
+constant, the octet bypass's match stuck at 1, `inject_taken` stuck at 0
+in the error injection, and `output_free` stuck at 0 in the descriptor's
+accept); each needs a bench run that reaches it. Table writes that land
+between the probes of one frame, and the wrap of the 32-bit event counts,
+are not checked by the bench.
 
 ## Required tools
 
