@@ -821,13 +821,16 @@ manual defines them, and it tests each partition where it stands.
        read during initialisation
    * - ``ecc``
      - Single and double errors injected by ``ECC_INJECT``, poisoning,
-       read and clear
+       read and clear, a poisoned count beside clean streams of its half,
+       and a clear that meets an update of its stream while an injection
+       waits
    * - ``table``
      - Writes and reads of both ways, the stash and the destination table,
        every key type and priority, unmatched destinations, unmapped
        addresses and the top registers
    * - ``backpressure``
-     - Lane backpressure, descriptor FIFO drops and aborts
+     - Lane backpressure, descriptor FIFO drops, aborts, and single-beat
+       frames that start too early inside an open frame
 
 The bench is run by ``signoff`` on the RTL and on the synthesised and
 final netlists from random start states. ``signoff`` also measures line

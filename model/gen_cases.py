@@ -1111,6 +1111,8 @@ def ecc(case):
 
     case.events(port)
     bypass_sweep(case)
+    neighbour_sweep(case)
+    clear_race(case, 0)
     finish(case, {port: streams})
 
 
@@ -1259,11 +1261,88 @@ def bypass_sweep(case, attempts=2):
     case.wait_apb()
 
 
-def injection_sweep(case, parity, singles=4):
+def spare_stream(case, port, parity, taken=()):
+    """A stream of the given parity that no entry of the port uses, placed under a new null key."""
+    rng = case.rng
+    model = case.ports[port]
+    used = {(word >> 117) & 0x1FF for word in model.way[0] + model.way[1] + model.stash if word}
+    used |= set(taken)
+    stream = 2 * rng.choice([word for word in range(1, 256) if 2 * word + parity not in used]) + parity
+    dmac = (rng.getrandbits(46) << 2) | 2
+    vid = rng.getrandbits(12)
+    key = null_key(dmac, vid)
+    case.place(port, KEY_NULL, key, stream, rng.randrange(8), free_way(case, port, KEY_NULL, key))
+
+    def make():
+        return FrameBytes(dmac, (rng.getrandbits(46) << 2) | 2, [(0x8100, rng.randrange(8), vid)], 0x88F7, None,
+                          rng)
+    return stream, make
+
+
+def neighbour_sweep(case):
+    """A count poisoned by an update, then a host read and a clear of another stream of the same
+    half, whose counts must stay clean.  The ports take the four pairs of count and half in turn."""
+    rng = case.rng
+    pairs = {}
+    for port in range(8):
+        parity = port % 2
+        poisoned = spare_stream(case, port, parity)
+        neighbour = spare_stream(case, port, parity, [poisoned[0]])
+        pairs[port] = (poisoned, neighbour)
+    case.wait_apb()
+    for port in range(8):
+        count = 1 - (port >> 1) % 2
+        first_bit, second_bit = rng.sample(range(56), 2)
+        case.apb_write(port, ECC_INJECT, (count << 18) | (3 << 16) | first_bit | (second_bit << 8))
+    case.wait_apb()
+    for port in range(8):
+        (_, make), _ = pairs[port]
+        case.frame(port, 6, make(), rng.randrange(64, 128))
+    case.drain()
+    for port in range(8):
+        (poisoned, _), (neighbour, _) = pairs[port]
+        case.counter_exact(port, neighbour)
+        case.counter_exact(port, poisoned, clear=True)
+    case.wait_apb()
+
+
+def clear_race(case, port, attempts=16):
+    """A host clear of a stream around an update of the same stream, with a single flip injected into
+    the frame count.  The first of the two writes takes the flip and the second must not, so the
+    count read next is clean whichever came first."""
+    rng = case.rng
+    streams = [spare_stream(case, port, parity) for parity in (0, 1)]
+    case.wait_apb()
+    for attempt in range(attempts):
+        stream, make = streams[attempt % 2]
+        case.apb_write(port, ECC_INJECT, (1 << 16) | rng.randrange(56))
+        case.wait_apb()
+        model = case.ports[port]
+        cleared_first = copy.deepcopy(model)
+        cleared_first.counter_command(stream | (1 << 16))
+        early_result = cleared_first.result
+        size = 64 + rng.randrange(16)
+
+        # the clear reaches the counters some 26 cycles after the bench issues it, so the
+        # offsets step the update across that cycle one cycle at a time
+        case.frame(port, 0, make(), size, absolute=case.now + 18 + attempt - (size + 15) // 16)
+        cleared_first.count(stream, size)
+        cleared_last = copy.deepcopy(model)
+        cleared_last.counter_command(stream | (1 << 16))
+        case.emit("AY", port, stream, 1, *["%x" % value for value in early_result + cleared_last.result])
+        case.quiet()
+
+        cleared_first.counter_command(stream | (1 << 16))
+        cleared_last.counter_command(stream | (1 << 16))
+        case.emit("AY", port, stream, 1, *["%x" % value for value in cleared_first.result + cleared_last.result])
+        case.ports[port] = cleared_last
+
+
+def injection_sweep(case, parity):
     """Injected errors in both counts of a stream of the given parity on every port, one injection
     a frame.  Two check bits poison a count, double flips into it then gather every data bit, a
-    check bit flip revives it with all bits set, and after the wrap the counts take single flips of
-    data and check bits."""
+    check bit flip revives it with all bits set, and after the wrap the counts take single flips.  The
+    ports share out the 64 codeword bits, so that each bit of each count is flipped on one port."""
     rng = case.rng
     streams = {}
     schedules = {}
@@ -1284,8 +1363,7 @@ def injection_sweep(case, parity, singles=4):
             schedule = [(3 << 16) | checks[0] | (checks[1] << 8)]
             schedule += [(3 << 16) | bits[2 * index] | (bits[2 * index + 1] << 8) for index in range(28)]
             schedule.append((1 << 16) | rng.choice([56, 57]))
-            rng.shuffle(bits)
-            single = [(1 << 16) | bit for bit in list(range(56, 64)) + bits[:singles]]
+            single = [(1 << 16) | bit for bit in range(port, 64, 8)]
             rng.shuffle(single)
             counts.append([value | (octets << 18) for value in schedule + single])
         schedules[port] = [value for step in zip(*counts) for value in step]
@@ -1398,6 +1476,13 @@ def drops_aborts(case):
         case.frame(port, 6, make[1](), 64, eop=False, nbeats=3, last_bytes=16)
         case.frame(port, 4, make[2](), 9, nbeats=1, last_bytes=9)
         case.frame(port, 6, make[3](), 64)
+
+        # a single-beat frame that starts too early ends the open frame, which
+        # must not then end normally as a frame of 64 bytes or as a runt
+        for beats in (3, 2):
+            case.frame(port, 6, make[beats](), 16 * beats, eop=False, nbeats=beats, last_bytes=16)
+            case.frame(port, 1 + port % 3, make[4](), 16, nbeats=1, last_bytes=16)
+        case.frame(port, 6, make[0](), 64)
     case.drain()
     for port in range(8):
         case.events(port)

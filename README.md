@@ -136,13 +136,16 @@ Open:
 - The partition's routed-database ECO (`make flow-port-eco`, with new
   wires) is still a trial; the top's ECO swaps threshold voltages only.
 
-Known weaknesses: mutant survivors in the partition's draw (`~in_sop`
-stuck at 1 in the parser's beat count, one bit of a SEC-DED syndrome
-constant, the octet bypass's match stuck at 1, `inject_taken` stuck at 0
-in the error injection, and `output_free` stuck at 0 in the descriptor's
-accept); each needs a bench run that reaches it. Table writes that land
-between the probes of one frame, and the wrap of the 32-bit event counts,
-are not checked by the bench.
+Known weaknesses: one mutant survives in the partition's draw,
+`output_free` stuck at 0 in the descriptor FIFO's accept. It drops a frame
+that resolves while the FIFO holds 4 descriptors and `desc_ready` takes
+one in the same cycle. A lane released just as such a frame resolves
+reaches it, but the bench cannot tell that drop from a legal one, because
+it does not see the partition's pins and the interface manual
+("Merger") does not give the cycle in which a skid buffer's ready rises
+after a stall. Table
+writes that land between the probes of one frame, and the wrap of the
+32-bit event counts, are not checked by the bench.
 
 ## Required tools
 
