@@ -1341,8 +1341,9 @@ def clear_race(case, port, attempts=16):
 def injection_sweep(case, parity):
     """Injected errors in both counts of a stream of the given parity on every port, one injection
     a frame.  Two check bits poison a count, double flips into it then gather every data bit, a
-    check bit flip revives it with all bits set, and after the wrap the counts take single flips.  The
-    ports share out the 64 codeword bits, so that each bit of each count is flipped on one port."""
+    check bit flip revives it with all bits set, and after the wrap the counts take single flips: every
+    check bit on every port, and the 56 data bits shared out over the ports, so that each data bit
+    of each count is flipped on one port."""
     rng = case.rng
     streams = {}
     schedules = {}
@@ -1363,7 +1364,7 @@ def injection_sweep(case, parity):
             schedule = [(3 << 16) | checks[0] | (checks[1] << 8)]
             schedule += [(3 << 16) | bits[2 * index] | (bits[2 * index + 1] << 8) for index in range(28)]
             schedule.append((1 << 16) | rng.choice([56, 57]))
-            single = [(1 << 16) | bit for bit in range(port, 64, 8)]
+            single = [(1 << 16) | bit for bit in list(range(port, 56, 8)) + list(range(56, 64))]
             rng.shuffle(single)
             counts.append([value | (octets << 18) for value in schedule + single])
         schedules[port] = [value for step in zip(*counts) for value in step]
