@@ -539,3 +539,103 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - sign-off drc passed (S17)
      - 3,437.2
      - :doc:`top_route`
+   * - T16
+     - marten_rsi
+     - top flow of ``c8881fe`` (lane output stages) from synthesis on P11's views; stopped at the start of detailed route in favour of T17
+     - +7.9 at global route (flow SDC, ``scan_en``)
+     - 0 (global route)
+     - +14.7 (global route)
+     - 59 (global route)
+     - not run
+     - not reached
+     - :doc:`top_route`
+   * - T17
+     - marten_rsi
+     - routed to GDS; T16's placement, tree stage of ``dad72da`` (the top's registers at the partitions' mean register latency)
+     - -5.4 (sign-off SDC, scratch session, ``scan_out[0]``); +5.4 at global route
+     - -5.4
+     - +7.0 (FF)
+     - 0 (global route)
+     - 0 (detailed route)
+     - 2,898.7
+     - :doc:`top_route`
+   * - T17e
+     - marten_rsi
+     - T17's final stage again with 27 threshold-voltage swaps on the routed database (``feea461``)
+     - +4.3 (S19, SS, ``scan_out[0]``)
+     - 0
+     - +6.2 (S19, FF)
+     - as T17
+     - see S20
+     - 2,898.7
+     - :doc:`top_route`
+   * - P11r
+     - rsi_port
+     - P11 built again from the same commit after its folder was emptied; netlist and final database equal to P11's
+     - as P11
+     - 0
+     - as P11
+     - 0
+     - 0 (router)
+     - 4,606.1
+     - :doc:`top_route`
+   * - S18
+     - rsi_port
+     - whole sign-off run on P11r: FAIL on one gatesim run, with the bench cases regenerated during the run
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`top_route`
+   * - S18b
+     - rsi_port
+     - whole sign-off run on P11r with the committed cases: SIGNOFF PASS
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`top_route`
+   * - S19
+     - marten_rsi
+     - sign-off run on T17e without ``--record``, stopped before drc ended; slack failed only on a stale pending row, ir open
+     - +4.3
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - not finished
+     - 2,898.7
+     - :doc:`top_route`
+   * - S20
+     - marten_rsi
+     - whole sign-off run on T17e with S18b; stopped after 28 min, since its power check counted the partitions at 0 W (S18b named no layout file)
+     - +4.3
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - not finished
+     - 2,898.7
+     - :doc:`top_route`
+   * - S18c
+     - rsi_port
+     - whole sign-off run on P11r through the project's own partition folder: SIGNOFF PASS
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`top_route`
+   * - S21
+     - marten_rsi
+     - whole sign-off run on T17e with S18c: SIGNOFF OPEN, 28 passed; only ir open (tool rows)
+     - +4.3
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 2,898.7
+     - :doc:`top_route`

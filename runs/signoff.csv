@@ -1,19 +1,19 @@
 name,figure,value
 marten_rsi,bench_max_latency_cycles,9
 marten_rsi,bench_port_mframes_per_s,148.81
-marten_rsi,cell_area_um2,3437.19
+marten_rsi,cell_area_um2,2898.68
 marten_rsi,core_area_um2,195306
 marten_rsi,die_area_um2,200283
 marten_rsi,excepted_endpoints,340
 marten_rsi,exceptions,8
-marten_rsi,hold_slack_ns,0.003944
+marten_rsi,hold_slack_ns,0.006245
 marten_rsi,max_delays_ns,1.12
 marten_rsi,period_ns,1.12
-marten_rsi,power_mw,245.464
-marten_rsi,setup_slack_ns,-0.049655
-marten_rsi,synth_cells,22712
-marten_rsi,timed_endpoints,15988
-marten_rsi,wire_length_um,387696
+marten_rsi,power_mw,245.603
+marten_rsi,setup_slack_ns,0.004288
+marten_rsi,synth_cells,17988
+marten_rsi,timed_endpoints,17044
+marten_rsi,wire_length_um,361815
 rsi_port,bench_max_latency_cycles,9
 rsi_port,bench_port_mframes_per_s,148.81
 rsi_port,cell_area_um2,4606.14
