@@ -10,7 +10,8 @@ include scripts/scan_shift.mk
 include scripts/flat_ir.mk
 include flow/top.mk
 
-.PHONY: all cases check-cases bench ci ci-function ci-flow early-port early-top bump-sources clean
+.PHONY: all cases check-cases bench ci ci-function ci-flow early-port early-top bump-sources clean \
+	signoff signoff-port signoff-top signoff-scripts
 
 all: flow-port-place
 
@@ -52,6 +53,36 @@ ci:
 bump-sources: flow-top-floorplan
 	DATABASE=$(TOP_RESULTS)/2_floorplan.odb SOURCES=build/bump_sources.toml openroad -no_splash -exit scripts/bump_sources.tcl
 	cat build/bump_sources.toml
+
+# Every level from the committed files to GDS and its views, the sign-off command on each
+# level, then the project's own checks on the routed design. The partition's sign-off runs
+# beside the top's flow (make -j2 signoff); the top's reads the partition's power from it.
+# A level that fails goes on to the rest, and the target fails at the end unless both
+# levels give SIGNOFF PASS and every own check passes.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_VERDICTS := build/signoff/verdicts.txt
+
+signoff: signoff-top
+	rm -f $(SIGNOFF_VERDICTS)
+	$(MAKE) --no-print-directory -k signoff-scripts || echo "own checks: FAIL" >> $(SIGNOFF_VERDICTS)
+	for level in rsi_port marten_rsi; do \
+		echo "$$level: $$(tail -1 build/signoff/$$level.log)" >> $(SIGNOFF_VERDICTS); \
+	done
+	cat $(SIGNOFF_VERDICTS)
+	! grep -q -v -E ": SIGNOFF PASS$$" $(SIGNOFF_VERDICTS)
+
+signoff-port: flow-port-views
+	mkdir -p build/signoff
+	-set -o pipefail; signoff run signoff/rsi_port.toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/rsi_port.log
+
+signoff-top: signoff-port flow-top-final
+	-set -o pipefail; signoff run signoff/marten_rsi.toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/marten_rsi.log
+
+signoff-scripts:
+	$(MAKE) --no-print-directory scan-shift-routed
+	$(MAKE) --no-print-directory targets-routed
+	$(MAKE) --no-print-directory flat-ir-routed
+	$(MAKE) --no-print-directory xcheck
 
 clean:
 	rm -rf build/*

@@ -15,8 +15,9 @@ FLOW_SETTINGS := FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE)"
 
 # a stage is redone when the content of its inputs changes: each key hashes the stage's
 # own inputs and the key of the stage before it, and stamps named by key depend on each
-# other by order only, so that no date decides
-hash = $(firstword $(shell cat $(sort $(1)) /dev/null | { cat; echo '$(2)'; } | sha1sum))
+# other by order only, so that no date decides. Paths enter relative to the checkout, so that
+# another checkout of the same files finds the same keys.
+hash = $(firstword $(shell cat $(sort $(1)) /dev/null | { cat; echo '$(subst $(PROJECT_ROOT)/,,$(2))'; } | sha1sum))
 
 FLOW_COMMON := $(FLOW_DIR)/common/config.mk $(FLOW_DIR)/common/design_files.tcl
 FLOW_HOOKS := $(addprefix $(FLOW_DIR)/common/,scan_swap.tcl vt_reset.tcl tapcell.tcl post_place.tcl report_place.tcl post_cts.tcl) \
