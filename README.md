@@ -168,6 +168,7 @@ partition's four scan chains. Other targets:
 | `make flat-ir`, `make flat-ir-routed` | flat static IR of both grids from the bumps |
 | `make targets-check`, `make targets-routed` | the project's target checks, and flat timing of the routed levels |
 | `make bump-sources` | the top's bump feed points for its sign-off configuration |
+| `make -j2 signoff` | both levels from the committed files to GDS and views, `signoff run` on each, then the scan shift, target checks, flat timing, flat IR and four-state checks on the routed design; fails unless both levels give SIGNOFF PASS and every own check passes |
 
 `build/` holds every generated file and can be deleted; `make` rebuilds it
 from the committed files.
