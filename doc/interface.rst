@@ -361,13 +361,16 @@ Descriptor
      - IP key formed
 
 Descriptors leave a partition in the order of the frames' last beats. A
-descriptor is on ``desc_data`` with ``desc_valid`` at most 4 cycles after
-the cycle of the frame's last beat at the partition's pins. The
-descriptor FIFO holds 4 descriptors, counting the one offered on
-``desc_data``. Its output register is loaded directly when the FIFO is
-empty. A frame that resolves while 4 descriptors are held is dropped,
-unless ``desc_ready`` takes one in the same cycle. ``desc_valid`` stays high and
-``desc_data`` stable until ``desc_ready`` takes it.
+frame resolves at the descriptor FIFO exactly 3 cycles after the cycle of
+its last beat at the partition's pins, whatever its length and idle
+cycles. The FIFO holds 4 descriptors, counting the one offered on
+``desc_data``. A frame that resolves while 4 descriptors are held is
+dropped, unless ``desc_ready`` takes one in the same cycle. Otherwise its
+descriptor enters the FIFO at the end of that cycle. The output register
+is loaded directly when the FIFO is empty, so a descriptor that finds it
+empty is on ``desc_data`` with ``desc_valid`` in the next cycle, 4 cycles
+after the last beat. ``desc_valid`` stays high and ``desc_data`` stable
+until ``desc_ready`` takes it.
 
 Time
 ~~~~
