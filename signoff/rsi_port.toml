@@ -87,3 +87,10 @@ reason = "each scan chain leaves the partition through a DLLx1 lockup latch, tra
 # partition's own drop check feeds its M5 straps, which are its supply pins
 [power]
 workload = "test=workload"
+
+# The top's bench cannot see the partition's descriptor pins, so this bench drives desc_ready
+# itself and holds the FIFO to its rule at the pins (the interface manual, "Descriptor").
+[[extra_bench]]
+top = "rsi_port_fifo_tb"
+files = ["tb/rsi_port_fifo_tb.sv"]
+plusargs = ["+test=backpressure"]
