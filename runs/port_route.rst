@@ -512,3 +512,67 @@ cell_area_um2=4606.1 wire_length_um=2.4154e+05 power_mw=30.229
 setup_slack_ns=0.032344 hold_slack_ns=0.005148 (``runs/signoff.csv``).
 The port register skew stands 2.3 ps inside its limit. The routed
 picture ``runs/rsi_port_route.png`` is drawn from P11's GDS.
+
+Descriptor FIFO bench
+---------------------
+
+The partition's draw (S15, S18c) left one survivor in its control part,
+mutant 103: ``output_free`` stuck at 0 in the descriptor FIFO's accept
+(``rtl/port/rsi_descriptor.sv`` line 41). It drops a frame that resolves
+while the FIFO holds 4 descriptors and ``desc_ready`` takes one in the
+same cycle. The top's bench sees only the lanes, so it took the loss for a
+legal drop under backpressure.
+
+A monitor on the pins of ``dut.u_port0`` to ``dut.u_port7`` in the top's
+bench was tried first. Its check found 66 such resolves in
+``test=drops_aborts``, but the design check fails it:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 18 s
+           fail bench/inside: 24 places where the bench reaches inside the design: tb/marten_rsi_tb.sv:84 dut.u_port0, ...
+
+The partition got a bench of its own instead, ``tb/rsi_port_fifo_tb.sv``,
+run ``test=backpressure`` as the extra bench of ``signoff/rsi_port.toml``.
+The rule needs the cycle in which a frame resolves, which the interface
+manual now gives ("Descriptor": 3 cycles after the last beat). It was
+measured at the pins before it was written. With the FIFO empty,
+``desc_valid`` rose 4 cycles after the last beat for all 118 frames of 4
+to 7 beats, with and without an idle cycle. The plan's schedule
+("Idle cycles inside a frame ...") gives an earlier resolve for every
+frame whose last beat comes more than one cycle after beat 2, which these
+figures do not show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command (``-j 3``)
+     - Result
+     - Time
+   * - ``signoff run signoff/rsi_port.toml --only lock,design,bench``
+     - lock, design, bench (15 of 15) pass
+     - 77 s
+   * - ``signoff run signoff/marten_rsi.toml --only lock,design,bench,coverage,mutants``
+     - 5 passed, mutants 30 of 30 and 20 of 20
+     - 13 min
+   * - ``signoff run signoff/rsi_port.toml --only mutants``
+     - 30 of 30 and 20 of 20, mutant 103 caught by ``rsi_port_fifo_tb.test=backpressure``
+     - 10 min
+
+The mutant's run and the run with no mutant:
+
+.. code-block:: text
+
+   BENCH FAIL: FIFO order
+     got      length 64 error 0 ethertype 95cc time 7713265268520125926
+     expected length 64 error 0 ethertype 9896 time 7713265268520125920 (cycle 483, time 542000)
+
+   326 frames resolved: 218 descriptors taken, 108 dropped at a full FIFO
+   18 frames resolved at a full FIFO while desc_ready took one
+   BENCH PASS
+
+The mutants check notes that the control part stands at 95.0% by the
+top's bench alone, which is what binds at a release. The partition's bench
+check noted that its runs took 42 s in all, over the 40 s aim, on a loaded
+machine; the new run takes 0.01 s. Gatesim and the partition's coverage
+were not run with the new bench.

@@ -120,16 +120,25 @@ Open:
   second checkout rebuilds every stage, and a build folder shared between
   checkouts is emptied by the other's make.
 
-Known weaknesses: one mutant survives in the partition's draw,
-`output_free` stuck at 0 in the descriptor FIFO's accept. It drops a frame
-that resolves while the FIFO holds 4 descriptors and `desc_ready` takes
-one in the same cycle. A lane released just as such a frame resolves
-reaches it, but the bench cannot tell that drop from a legal one, because
-it does not see the partition's pins and the interface manual
-("Merger") does not give the cycle in which a skid buffer's ready rises
-after a stall. Table
-writes that land between the probes of one frame, and the wrap of the
-32-bit event counts, are not checked by the bench.
+Known weaknesses: the top's bench does not see the partitions' descriptor
+pins, so it takes any descriptor lost under lane backpressure for a legal
+FIFO drop. The FIFO's rule is checked instead by the partition's own bench,
+`tb/rsi_port_fifo_tb.sv` (run `test=backpressure`, the extra bench of
+`signoff/rsi_port.toml`). It drives `desc_ready` itself, follows the FIFO's
+content from the partition's pins, and judges every frame against the drop
+rule and the resolve cycle of the interface manual ("Descriptor"). Its
+stalls are released in every phase of the resolves, so that at least 14
+frames resolve at a full FIFO while `desc_ready` takes one. It catches the
+former survivor of the partition's draw, `output_free` stuck at 0 in the
+FIFO's accept (mutant 103): `signoff run signoff/rsi_port.toml --only
+mutants` caught 30 of 30 and 20 of 20 (`runs/port_route.rst`, "Descriptor
+FIFO bench"). Its frames all miss in an empty table and it reads no
+register, so it does not check hits, counts or `FIFO_DROPS`. As an extra
+bench it runs only in the partition's coverage and mutants checks, not in
+CI's bench check, and it does not count at a release, where the draw's
+control part stands at 19 of 20. Table writes that land between the probes
+of one frame, and the wrap of the 32-bit event counts, are not checked by
+the bench.
 
 ## Required tools
 
