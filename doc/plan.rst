@@ -149,12 +149,13 @@ in cycle *s*, is:
 
 Idle cycles inside a frame delay the probes and the last beat alike. For
 a frame whose beat 2 arrives in cycle *b* and whose last beat arrives in
-cycle *e*, the resolve falls in the later of *b* + 4 and *e* + 1, because
-the descriptor needs the length and error flag of the last beat. Beat 2
-comes at least one cycle before the last beat, so the resolve is never
-later than *e* + 3, and the descriptor is on the partition's pins at most
-4 cycles after the last beat. A frame of six beats or more with no idle
-cycles resolves at *e* + 1.
+cycle *e*, the last probe's result can be resolved in cycle *b* + 4. The resolve
+falls in cycle *e* + 3 for every frame, because the descriptor needs the
+length and error flag of the last beat, which pass the input register and
+the end-of-frame register first. Beat 2 comes at least one cycle before
+the last beat, so *b* + 4 is never later than the resolve, and a
+descriptor that finds the FIFO empty is on the partition's pins 4 cycles
+after the last beat.
 
 The next frame's first probe always comes after this frame's last probe,
 with at least one free cycle between them, because the next frame starts
