@@ -49,9 +49,9 @@ ci:
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-shift-port SCAN_STAGE=ci SCAN_PARTITION_DATABASE=$(PORT_RESULTS)/3_3_place_gp.odb
 
-# the top's bump feed points for its sign-off configuration, printed from its floorplan
-bump-sources: flow-top-floorplan
-	DATABASE=$(TOP_RESULTS)/2_floorplan.odb SOURCES=build/bump_sources.toml openroad -no_splash -exit scripts/bump_sources.tcl
+# the top's bump feed points for its sign-off configuration, printed from its final database
+bump-sources: flow-top-final
+	DATABASE=$(TOP_RESULTS)/6_final.odb SOURCES=build/bump_sources.toml openroad -no_splash -exit scripts/bump_sources.tcl
 	cat build/bump_sources.toml
 
 # Every level from the committed files to GDS and its views, the sign-off command on each

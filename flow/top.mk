@@ -41,7 +41,7 @@ TOP_CTS_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,pre_cts.tcl view_
 TOP_GRT_SETTINGS = SKIP_ANTENNA_REPAIR=1
 TOP_GRT_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,grt_pre.tcl grt_report.tcl trunk_route.tcl),$(TOP_CTS_KEY) $(TOP_GRT_SETTINGS))
 TOP_ROUTE_KEY := $(call hash,,$(TOP_GRT_KEY))
-TOP_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,final_report.tcl final_figures.tcl eco_vt.tcl),$(TOP_ROUTE_KEY))
+TOP_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,final_report.tcl final_figures.tcl eco_vt.tcl bump_straps.tcl),$(TOP_ROUTE_KEY))
 
 TOP_LATE_STAGES := cts grt route final
 .PHONY: $(addprefix flow-top-,$(TOP_LATE_STAGES)) $(addprefix top-stage-,$(TOP_LATE_STAGES))

@@ -297,6 +297,33 @@ proc rows {start} {
 set centre [expr {([$area yMin] + [$area yMax]) / 2}]
 set phases [list centre [rows $centre] offset [rows [expr {$centre + $pitch / 2}]]]
 
+# straps less than a pad apart form one column under the pads, which stands at its strap on the
+# bump grid; the widest column gives the grid's phase
+proc bump_columns {net centres} {
+    global pitch pad
+    set groups {}
+    set group {}
+    foreach x $centres {
+        if {[llength $group] && $x - [lindex $group end] >= $pad} {
+            lappend groups $group
+            set group {}
+        }
+        lappend group $x
+    }
+    lappend groups $group
+    set widest [lindex [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $groups] 0]
+    set phase [lindex $widest [expr {[llength $widest] / 2}]]
+    set columns {}
+    foreach group $groups {
+        set on_grid [lmap x $group {expr {($x - $phase) % $pitch == 0 ? $x : [continue]}}]
+        if {[llength $on_grid] != 1} {
+            error "the straps of $net at [join [lmap x $group {um $x}] {, }] um have [llength $on_grid] on the bump grid"
+        }
+        lappend columns [lindex $on_grid 0]
+    }
+    return $columns
+}
+
 set columns {}
 foreach {net volts} $supplies {
     set top_layer 0
@@ -318,7 +345,7 @@ foreach {net volts} $supplies {
     if {[[[ord::get_db_tech] findLayer $layer_name] getDirection] ne "VERTICAL"} {
         error "$net ends on $layer_name, which does not run north to south like the bump columns"
     }
-    set xs [lsort -integer -unique [lmap strap $straps {expr {([lindex $strap 0] + [lindex $strap 2]) / 2}}]]
+    set xs [bump_columns $net [lsort -integer -unique [lmap strap $straps {expr {([lindex $strap 0] + [lindex $strap 2]) / 2}}]]]
     foreach west [lrange $xs 0 end-1] east [lrange $xs 1 end] {
         if {$east - $west != $pitch} {
             error "the $layer_name straps of $net at [um $west] and [um $east] um are not one bump pitch apart"

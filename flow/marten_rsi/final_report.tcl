@@ -1,5 +1,6 @@
-# threshold-voltage swaps on the routed database (eco_vt.tcl), ahead of the final database
+# threshold-voltage swaps and the M9 straps under the bumps, on the routed database
 source $::env(FLOW_DIR)/marten_rsi/eco_vt.tcl
+source $::env(FLOW_DIR)/marten_rsi/bump_straps.tcl
 
 source $::env(FLOW_DIR)/common/net_names.tcl
 
