@@ -11,7 +11,7 @@ include scripts/flat_ir.mk
 include flow/top.mk
 
 .PHONY: all cases check-cases bench ci ci-function ci-flow early-port early-top bump-sources clean \
-	signoff signoff-port signoff-top signoff-scripts
+	signoff signoff-port signoff-top signoff-scripts views
 
 all: flow-port-place
 
@@ -62,7 +62,7 @@ bump-sources: flow-top-final
 SIGNOFF_JOBS ?= 6
 SIGNOFF_VERDICTS := build/signoff/verdicts.txt
 
-signoff: signoff-top
+signoff: signoff-top views
 	rm -f $(SIGNOFF_VERDICTS)
 	$(MAKE) --no-print-directory -k signoff-scripts || echo "own checks: FAIL" >> $(SIGNOFF_VERDICTS)
 	for level in rsi_port marten_rsi; do \
@@ -83,6 +83,13 @@ signoff-scripts:
 	$(MAKE) --no-print-directory targets-routed
 	$(MAKE) --no-print-directory flat-ir-routed
 	$(MAKE) --no-print-directory xcheck
+
+# hand-off views of both levels: GDS, LEF, Liberty and SPEF a corner, netlist and SDC
+views: flow-port-views flow-top-views
+	rm -rf build/views
+	mkdir -p build/views
+	cp -r $(PORT_VIEWS) build/views/rsi_port
+	cp -r $(TOP_VIEWS) build/views/marten_rsi
 
 clean:
 	rm -rf build/*

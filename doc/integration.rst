@@ -128,7 +128,9 @@ Pins and neighbours
 The block routes signals up to M7 and carries its supplies on M8 and M9.
 The supply model assumes bumps with 16 um pads, VDD and VSS each on a
 50 um grid and the two grids offset by 25 um, and the static drop inside
-the block is at most 3% per rail on that model.
+the block is at most 3% per rail on that model. The M9 straps are the
+block's supply pins. Each bump column has five straps of its rail, 2 um
+wide and 3 um apart, centred on the column, so a pad lands on all five.
 
 Hand-off views
 --------------

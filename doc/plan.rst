@@ -511,9 +511,10 @@ and 2% in the top, because the drops of the two levels add. At the 0.7 V
 typical supply these are 7 mV and 14 mV. The chip is assumed to feed the
 block from bumps with 16 um pads, VDD and VSS each on their own 50 um grid
 and the two grids offset by 25 um in both directions. That gives about 70
-bumps of each rail over the strip and about 7 over each partition. Each
-bump is given to the analysis as source points on the M9 straps under its
-pad.
+bumps of each rail over the strip and about 7 over each partition. M9 may
+be at most 2 um wide, so each bump column has five M9 straps of its rail,
+3 um apart, which a pad covers over 14 um of its 16 um. Each bump is given
+to the analysis as source points on the five straps under its pad.
 
 The partition's own check feeds every M5 strap ideally, and the top's
 check stops at those straps. The drop along the partition's M5 straps

@@ -43,7 +43,11 @@ TOP_GRT_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,grt_pre.tcl grt_r
 TOP_ROUTE_KEY := $(call hash,,$(TOP_GRT_KEY))
 TOP_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,final_report.tcl final_figures.tcl eco_vt.tcl bump_straps.tcl),$(TOP_ROUTE_KEY))
 
-TOP_LATE_STAGES := cts grt route final
+# hand-off views of the routed top, one session a corner, as for the partition
+TOP_VIEWS := $(FLOW_BUILD)/marten_rsi/views
+TOP_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl,$(TOP_FINAL_KEY))
+
+TOP_LATE_STAGES := cts grt route final views
 .PHONY: $(addprefix flow-top-,$(TOP_LATE_STAGES)) $(addprefix top-stage-,$(TOP_LATE_STAGES))
 $(addprefix flow-top-,$(TOP_LATE_STAGES)): flow-top-%: | $(TOP_STAMPS)/place.$(TOP_PLACE_KEY) $(TOP_VIEWS_STAMP)
 	$(MAKE) --no-print-directory -C $(PROJECT_ROOT) top-stage-$*
@@ -52,6 +56,7 @@ top-stage-cts: $(TOP_STAMPS)/cts.$(TOP_CTS_KEY)
 top-stage-grt: $(TOP_STAMPS)/grt.$(TOP_GRT_KEY)
 top-stage-route: $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
 top-stage-final: $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
+top-stage-views: $(TOP_STAMPS)/views.$(TOP_VIEWS_KEY)
 
 $(TOP_STAMPS)/cts.$(TOP_CTS_KEY): | $(TOP_STAMPS)/place.$(TOP_PLACE_KEY) $(TOP_VIEW_FILES)
 	rm -f $(TOP_STAMPS)/cts.* $(TOP_STAMPS)/grt.* $(TOP_STAMPS)/route.* $(TOP_STAMPS)/final.*
@@ -69,8 +74,19 @@ $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY): | $(TOP_STAMPS)/grt.$(TOP_GRT_KEY)
 	mkdir -p $(@D) && touch $@
 
 $(TOP_STAMPS)/final.$(TOP_FINAL_KEY): | $(TOP_STAMPS)/route.$(TOP_ROUTE_KEY)
-	rm -f $(TOP_STAMPS)/final.*
+	rm -f $(TOP_STAMPS)/final.* $(TOP_STAMPS)/views.*
 	$(TOP_LATE_ORFS) do-finish do-gds
+	mkdir -p $(@D) && touch $@
+
+$(TOP_STAMPS)/views.$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
+	rm -rf $(TOP_VIEWS) $(TOP_STAMPS)/views.*
+	set -e; for corner in slow fast typical; do \
+		$(TOP_LATE_ORFS) 'TYPICAL_LIB_FILES=$$(TC_NLDM_LIB_FILES) $(PORT_TOP_VIEWS)/rsi_port_typical.lib' \
+			run RUN_SCRIPT=$(FLOW_DIR)/common/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS); \
+		test -s $(TOP_VIEWS)/marten_rsi_$$corner.lib; \
+	done
+	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/
 	mkdir -p $(@D) && touch $@
 
 # pictures: the H-tree over the globally routed strip, and the routed top from its GDS

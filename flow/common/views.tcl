@@ -1,8 +1,8 @@
 # one corner's hand-off views of the routed block, in a session of its own: with several
 # corners loaded, every Liberty view would get the slow corner's clock-to-output
 set corner $::env(VIEW_CORNER)
-set name $::env(DESIGN_NAME)
-set prefix $::env(VIEW_DIR)/${name}_$corner
+# the top's SDC sets a variable 'name' of its own, so the design's name comes from the environment
+set prefix $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner
 file mkdir $::env(VIEW_DIR)
 foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
@@ -73,9 +73,9 @@ close $report
 
 # the view's arcs count from the block's clock pin
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${name}_$corner $prefix.lib
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $prefix.lib
 
 if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
-    write_sdc -no_timestamp $::env(VIEW_DIR)/$name.sdc
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$::env(DESIGN_NAME).lef
+    write_sdc -no_timestamp $::env(VIEW_DIR)/$::env(DESIGN_NAME).sdc
 }

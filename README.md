@@ -116,9 +116,6 @@ Open:
   RVT).
 - The partition's routed-database ECO (`make flow-port-eco`, with new
   wires) is still a trial; the top's ECO swaps threshold voltages only.
-- The stage keys of the flow hash the sources' absolute paths, so a
-  second checkout rebuilds every stage, and a build folder shared between
-  checkouts is emptied by the other's make.
 
 Known weaknesses: the top's bench does not see the partitions' descriptor
 pins, so it takes any descriptor lost under lane backpressure for a legal
@@ -176,7 +173,8 @@ partition's four scan chains. Other targets:
 | `make scan-shift` | scan shift through every chain of both levels |
 | `make flat-ir`, `make flat-ir-routed` | flat static IR of both grids from the bumps |
 | `make targets-check`, `make targets-routed` | the project's target checks, and flat timing of the routed levels |
-| `make bump-sources` | the top's bump feed points for its sign-off configuration |
+| `make views` | hand-off views of both levels into `build/views/` (GDS, LEF, Liberty and SPEF a corner, netlist, SDC) |
+| `make bump-sources` | the top's bump feed points for its sign-off configuration, from its final database |
 | `make -j2 signoff` | both levels from the committed files to GDS and views, `signoff run` on each, then the scan shift, target checks, flat timing, flat IR and four-state checks on the routed design; fails unless both levels give SIGNOFF PASS and every own check passes |
 
 `build/` holds every generated file and can be deleted; `make` rebuilds it
