@@ -639,3 +639,63 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 2,898.7
      - :doc:`top_route`
+   * - P11c
+     - rsi_port
+     - ``make -j2 signoff`` on a clean clone of ``07a0bfa``: the partition from RTL to views in 1 h 48 min; placement, final database and Liberty views equal to P11r's
+     - as P11
+     - 0
+     - as P11
+     - 0
+     - 0 (router)
+     - 4,606.1
+     - :doc:`top_route`
+   * - T17c
+     - marten_rsi
+     - the same make: the top from RTL on P11c's views; placement equal to T16's, final DEF and netlist equal to T17e's
+     - +4.3 (S23, SS, ``scan_out[0]``)
+     - 0
+     - +6.2 (S23, FF)
+     - 0
+     - drc pass
+     - 2,898.7
+     - :doc:`top_route`
+   * - S22
+     - rsi_port
+     - the same make's sign-off on P11c, with the descriptor FIFO bench of ``52ccbdb``: SIGNOFF PASS, 27 passed; mutant 103 caught
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`top_route`
+   * - S23
+     - marten_rsi
+     - the same make's sign-off on T17c with S22: SIGNOFF OPEN, 28 passed; only ir open (3.52% VDD, 4.99% VSS, as S21)
+     - +4.3
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 2,898.7
+     - :doc:`top_route`
+   * - T17m
+     - marten_rsi
+     - T17c's final stage again with five M9 straps under each bump column (``6526389``)
+     - +4.1 (S24, SS, ``scan_out[0]``)
+     - 0
+     - +6.2 (S24, FF)
+     - as T17
+     - drc pass
+     - 2,898.7
+     - :doc:`top_route`
+   * - S24
+     - marten_rsi
+     - whole sign-off run on T17m with S22: SIGNOFF OPEN, 28 passed; ir open on VDD only (2.21%; VSS 1.91% passes)
+     - +4.1
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 2,898.7
+     - :doc:`top_route`

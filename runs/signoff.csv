@@ -6,11 +6,11 @@ marten_rsi,core_area_um2,195306
 marten_rsi,die_area_um2,200283
 marten_rsi,excepted_endpoints,340
 marten_rsi,exceptions,8
-marten_rsi,hold_slack_ns,0.006245
+marten_rsi,hold_slack_ns,0.006189
 marten_rsi,max_delays_ns,1.12
 marten_rsi,period_ns,1.12
-marten_rsi,power_mw,245.603
-marten_rsi,setup_slack_ns,0.004288
+marten_rsi,power_mw,245.598
+marten_rsi,setup_slack_ns,0.004077
 marten_rsi,synth_cells,17988
 marten_rsi,timed_endpoints,17044
 marten_rsi,wire_length_um,361815

@@ -12,52 +12,53 @@ lanes to the host queue engine.
 
 ![marten_rsi placed](runs/marten_rsi_place.png)
 
-The partition `rsi_port` is signed off: run S18c, `signoff run` on P11r
-(P11 built again from the partition flow of `11af5ef`, equal to P11),
-ended SIGNOFF PASS with 27 checks passed. The top `marten_rsi`, and so the
-design as a whole, is **not signed off**. Its latest whole run, S21 on
-T17e (the top flow on P11's views with each lane's new output stage, the
-top's registers balanced to the partitions' mean register latency, and
-27 threshold-voltage swaps on the routed database), ended SIGNOFF OPEN with 28 checks passed (drc,
-lvs, levels, slack and clocks among them); only its static IR check is open.
-Setup now passes at every corner (+4.3 ps at SS, against -49.7 ps on
-`lane0_ready` in S17), as does hold (+6.2 ps at FF). The top's static IR
-check stays open as a sign-off tool item (3.52% VDD, 4.99% VSS against the
-top's 2%): it draws each partition's power at one node at its centre. The
-project's flat IR analysis of both grids stands in (0.79% VDD, 1.26% VSS).
+The partition `rsi_port` is signed off: run S22, the sign-off step of
+`make -j2 signoff` on a clean clone, ended SIGNOFF PASS with 27 checks
+passed on P11c, which that make rebuilt from RTL equal to P11. The top
+`marten_rsi`, and so the design as a whole, is **not signed off**. Its
+latest whole run, S24 on T17m (the top rebuilt by the same make, with
+five M9 straps under each bump column added in its final stage), ended
+SIGNOFF OPEN with 28 checks passed (drc, lvs, levels, slack and clocks
+among them); only the static IR drop on VDD is open: 2.21% against the
+top's 2%, with VSS now passing at 1.91%. Setup passes at every corner
+(+4.1 ps at SS), as does hold (+6.2 ps at FF). The VDD item stays open as
+a sign-off tool item, because the check draws each partition's power at
+one row across its centre. The project's flat IR analysis of both grids
+stands in (0.60% VDD, 1.08% VSS).
 
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
 ![rsi_port routed](runs/rsi_port_route.png)
 
-The pictures are drawn from the GDS of T17e (top) and P11 (partition) by
+The pictures are drawn from the GDS of T17m (top, where the M9 straps
+under the bumps cover most of the view) and P11 (partition) by
 `flow/common/gds_image.py`.
 
 ## Targets
 
 Slacks and power rest on the fakeram SRAM models and are estimates. Run
-names refer to [runs/index.rst](runs/index.rst). P11 and S15 come from the
-partition flow of `11af5ef`, P11r and S18c from the same flow again. T17
-comes from the top flow of `dad72da` on P11's views, T17e and S21 from
-T17 with the final stage of `feea461` (27 threshold-voltage swaps). Flat
-figures are `make -k targets-routed` on S19's netlist and parasitics (the
-layout of S21) with S18's for each partition copy (P11r); the flat IR
-figure is `make flat-ir-routed` on T17e's and P11r's final databases.
+names refer to [runs/index.rst](runs/index.rst). P11c and T17c are the
+two levels as `make -j2 signoff` rebuilt them on a clean clone of
+`07a0bfa`, equal to P11 and T17e; S22 and S23 are that make's sign-off
+runs. T17m is T17c's final stage with the M9 straps of `6526389`, and
+S24 its whole sign-off run. Flat figures are `make -k targets-routed` on
+S24's netlist and parasitics with S22's for each partition copy; the flat
+IR figure is `make flat-ir-routed` on T17m's and P11c's final databases.
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S18c and S21 |
+| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S22 and S24 |
 | Latency, last beat in to descriptor out | at most 10 cycles | 9 | same runs |
-| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +32.3 ps; marten_rsi: +4.3 ps (`scan_out[0]`); flat: +5.4 ps (the same path) | S18c, S21, flat T17e |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +5.1 ps at FF; marten_rsi: +6.2 ps at FF, +10.5 ps at SS; flat: +20.8 ps at SS, +5.4 ps at FF | S18c, S21, flat T17e |
-| Partition utilisation | 52% (within 2 points) | 52.1% routed (cells 4,606.1, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core) | P11r, `make targets-routed` |
-| Top channels | at most 12 um | 12.00 um | T17e, same |
-| SLVT share of cells | at most 25% | 2.65% rsi_port, 0.87% marten_rsi, 2.50% flat | P11r, T17e |
-| Insertion delay | at most 600 ps | 550.3 ps flat at SS in func mode (517.6 ps in shift) | flat clock report, T17e with P11r |
-| Skew over all registers | at most 100 ps | 83.4 ps flat at SS in func mode (55.0 ps in shift, 80.9 ps at FF) | same |
-| Tap arrival spread, both corners | within 15 ps | 5.7 ps flat (SS and FF) | same |
-| Hold buffers | under 10% of cell area | 6.89% rsi_port, 5.59% marten_rsi, 6.80% flat | P11r, T17e |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone: VDD 0.41%, VSS 0.45% (S18c). marten_rsi alone: VDD 3.52%, VSS 4.99% (S21, each partition's 30.23 mW drawn at one node at its centre; pending as a tool item, see Open). Flat, both grids (T17e with P11r, SRAMs at the specification's 1.5 and 2.5 mW, 124.0 mW in all): VDD 0.79%, VSS 1.26% | S18c, S21, `make flat-ir-routed` on T17e and P11r |
+| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +32.3 ps; marten_rsi: +4.1 ps (`scan_out[0]`); flat: +7.0 ps (the same path) | S22, S24, flat T17m |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +5.1 ps at FF; marten_rsi: +6.2 ps at FF, +10.6 ps at SS; flat: +20.8 ps at SS, +5.4 ps at FF | S22, S24, flat T17m |
+| Partition utilisation | 52% (within 2 points) | 52.1% routed (cells 4,606.1, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core) | P11c, `make targets-routed` |
+| Top channels | at most 12 um | 12.00 um | T17m, same |
+| SLVT share of cells | at most 25% | 2.65% rsi_port, 0.87% marten_rsi, 2.50% flat | P11c, T17m |
+| Insertion delay | at most 600 ps | 548.0 ps flat at SS in func mode (515.4 ps in shift) | flat clock report, T17m with P11c |
+| Skew over all registers | at most 100 ps | 83.3 ps flat at SS in func mode (54.9 ps in shift, 80.8 ps at FF) | same |
+| Tap arrival spread, both corners | within 15 ps | 5.7 ps flat at SS, 5.5 ps at FF | same |
+| Hold buffers | under 10% of cell area | 6.89% rsi_port, 5.59% marten_rsi, 6.80% flat | P11c, T17m |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone: VDD 0.41%, VSS 0.45% (S22). marten_rsi alone: VDD 2.21% (pending as a tool item, see Open), VSS 1.91% (S24, each partition's 30.23 mW drawn at one row across its centre). Flat, both grids (SRAMs at the specification's 1.5 and 2.5 mW, 124.0 mW in all): VDD 0.60%, VSS 1.08% | S22, S24, `make flat-ir-routed` on T17m and P11c |
 
 ## Status
 
@@ -66,9 +67,11 @@ of both levels, the self-checking testbench (passing at both levels in
 `signoff`), 100% line and branch coverage in CI, mutants, the four-state
 reset check, the constraints of both levels in both modes, the scan shift
 simulation of every chain of both levels (the partition's in CI), the
-both levels routed to GDS from the current RTL with whole `signoff` runs
-(partition P11r: S18c, SIGNOFF PASS; top T17e: S21, SIGNOFF OPEN), flat
-timing and every target check on the routed design (all pass).
+both levels rebuilt from a clean checkout to GDS and views by `make -j2
+signoff` with whole `signoff` runs (partition P11c: S22, SIGNOFF PASS;
+top T17c: S23, SIGNOFF OPEN; top T17m with the bump straps: S24, SIGNOFF
+OPEN on VDD IR only), flat timing and every target check on the routed
+design (all pass).
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Five changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -94,23 +97,26 @@ top strip that follows with 12 um channels and bands is 8 x 126.14 + 9 x
 
 Open:
 
-- Top static IR drop (S17, S19 and S21): 3.52% (VDD) and 4.99% (VSS)
-  against the top's 2%, pending as a sign-off tool item, and tried again
-  with signoff 1.6d. The check draws each partition's 30.23 mW at one
-  node at the partition's centre (the worst drop lies on `u_port7`'s node),
-  whose current enters the partition's M5 supply pins beside it, where the
-  partition's current really spreads over its area and its own check
-  counts the drop inside it. That power also counts the SRAMs at their
-  fakeram Liberty power (15.2 mW a partition) plus the limits' `macro_mw`
-  (11 mW), which the check adds, where the specification assumes 1.5 and
-  2.5 mW a macro; that limit may misstate the requirement. The top's own
-  cells reach 2.45% (VDD) and 3.54% (VSS) at that power. The project's
-  flat analysis of both grids stands in: with each partition's cells at
-  their sign-off table and the SRAMs at the specification's figures (124.0
-  mW in all) it reads 0.79% (VDD) and 1.26% (VSS), within the 3% total
-  (`make flat-ir-routed` on T17e and P11r).
+- Top static IR drop on VDD (S24): 2.21% against the top's 2%, pending as
+  a sign-off tool item (signoff 1.6d). VSS passes at 1.91% since the five
+  M9 straps under each bump column (T17m; both rails were 3.52% and 4.99%
+  in S21). The check draws each partition's 30.23 mW at one row of nodes
+  across the partition's centre, where the partition's current really
+  spreads over its area and its own check counts the drop inside it; the
+  worst node is `u_port1`'s, whose centre lies midway between two VDD bump
+  columns, so its current crosses up to 25 um of M8. That power also counts
+  the SRAMs at their fakeram Liberty power (15.2 mW a partition) plus the
+  limits' `macro_mw` (11 mW), which the check adds, where the
+  specification assumes 1.5 and 2.5 mW a macro; that limit may misstate the
+  requirement. Two attempts have been made on the top's grid: M8 straps of
+  0.62 um at a 2.4 um pitch in place of 1.6 um straps 10 um apart (in
+  `flow/marten_rsi/pdn.tcl`), and the M9 straps under the bumps. The
+  project's flat analysis of both grids stands in: with each partition's
+  cells at their sign-off table and the SRAMs at the specification's
+  figures (124.0 mW in all) it reads 0.60% (VDD) and 1.08% (VSS), within
+  the 3% total (`make flat-ir-routed` on T17m and P11c).
 - Setup margin is thin where the top meets the partitions' scan outputs:
-  +4.3 ps at SS on `scan_out[0]`, whose output delay counts from the top's
+  +4.1 ps at SS on `scan_out[0]` (S24), whose output delay counts from the top's
   mean register arrival while the path is launched inside `u_port7`. The
   ECO clocks the top's registers about 9 ps later for it (its roots in
   RVT).
@@ -141,7 +147,7 @@ the bench.
 
 - `signoff` (the machine's sign-off command; the project's sign-off). One
   item is pending against the command itself: the top's static IR check
-  (`marten_rsi:ir:drop/*`, see Open), for which the project's flat IR
+  (`marten_rsi:ir:drop/VDD`, see Open), for which the project's flat IR
   analysis (`make flat-ir`) stands in.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), with the ASAP7 platform
 - Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout
