@@ -69,7 +69,7 @@ signoff: signoff-top views
 		echo "$$level: $$(tail -1 build/signoff/$$level.log)" >> $(SIGNOFF_VERDICTS); \
 	done
 	cat $(SIGNOFF_VERDICTS)
-	! grep -q -v -E ": SIGNOFF PASS$$" $(SIGNOFF_VERDICTS)
+	! grep -q -v -E "^[a-z_]+: SIGNOFF PASS " $(SIGNOFF_VERDICTS)
 
 signoff-port: flow-port-views
 	mkdir -p build/signoff
