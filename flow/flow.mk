@@ -18,6 +18,9 @@ FLOW_SETTINGS := FLOW_HOME=$(FLOW_HOME) DONT_USE_CELLS="$(DONT_USE)"
 # other by order only, so that no date decides. Paths enter relative to the checkout, so that
 # another checkout of the same files finds the same keys.
 hash = $(firstword $(shell cat $(sort $(1)) /dev/null | { cat; echo '$(subst $(PROJECT_ROOT)/,,$(2))'; } | sha1sum))
+# the tables of a limits file that the SDCs read (flow/common/limits_key.tcl), as a hash;
+# a limits file without them stops make
+limits_key = $(or $(firstword $(shell tclsh $(FLOW_DIR)/common/limits_key.tcl $(1) | sha1sum | grep -v '^da39a3ee')),$(error no timing tables in $(1)))
 
 FLOW_COMMON := $(FLOW_DIR)/common/config.mk $(FLOW_DIR)/common/design_files.tcl
 FLOW_HOOKS := $(addprefix $(FLOW_DIR)/common/,scan_swap.tcl vt_reset.tcl tapcell.tcl post_place.tcl report_place.tcl post_cts.tcl) \
@@ -26,7 +29,7 @@ FLOW_HOOKS := $(addprefix $(FLOW_DIR)/common/,scan_swap.tcl vt_reset.tcl tapcell
 # where it replaces synthesis' copy
 PORT_SYNTH_KEY := $(call hash,$(PORT_FILES) $(FLOW_COMMON) $(FLOW_DIR)/rsi_port/config.mk,$(PORT_FILES) $(FLOW_SETTINGS))
 PORT_FLOORPLAN_FILES := $(addprefix $(FLOW_DIR)/rsi_port/,size.tcl floorplan.tcl pdn.tcl scan_stitch.tcl)
-PORT_FLOORPLAN_KEY := $(call hash,$(FLOW_HOOKS) $(PORT_FLOORPLAN_FILES) $(PROJECT_ROOT)/constraints/rsi_port.sdc $(PROJECT_ROOT)/signoff/rsi_port.limits.toml,$(PORT_SYNTH_KEY))
+PORT_FLOORPLAN_KEY := $(call hash,$(FLOW_HOOKS) $(PORT_FLOORPLAN_FILES) $(PROJECT_ROOT)/constraints/rsi_port.sdc $(FLOW_DIR)/common/limits_key.tcl,$(PORT_SYNTH_KEY) $(call limits_key,$(PROJECT_ROOT)/signoff/rsi_port.limits.toml))
 PORT_PLACE_KEY := $(call hash,,$(PORT_FLOORPLAN_KEY))
 PORT_ABSTRACT_KEY := $(call hash,$(FLOW_DIR)/common/abstract.tcl,$(PORT_PLACE_KEY))
 # from the clock tree on, the partition runs with both corners (route.mk)
@@ -40,7 +43,7 @@ PORT_ECO_KEY := $(call hash,$(FLOW_DIR)/rsi_port/eco.tcl,$(PORT_ROUTE_KEY))
 PORT_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl,$(PORT_FINAL_KEY))
 TOP_SYNTH_KEY := $(call hash,$(TOP_OWN_FILES) $(FLOW_COMMON) $(FLOW_DIR)/marten_rsi/config.mk,$(TOP_OWN_FILES) $(FLOW_SETTINGS) $(PORT_ABSTRACT_KEY))
 TOP_FLOORPLAN_FILES := $(addprefix $(FLOW_DIR)/marten_rsi/,size.tcl floorplan.tcl pdn.tcl pdn_vias.tcl scan_stitch.tcl)
-TOP_FLOORPLAN_KEY := $(call hash,$(FLOW_HOOKS) $(TOP_FLOORPLAN_FILES) $(PROJECT_ROOT)/constraints/marten_rsi.sdc $(PROJECT_ROOT)/signoff/marten_rsi.limits.toml,$(TOP_SYNTH_KEY))
+TOP_FLOORPLAN_KEY := $(call hash,$(FLOW_HOOKS) $(TOP_FLOORPLAN_FILES) $(PROJECT_ROOT)/constraints/marten_rsi.sdc $(FLOW_DIR)/common/limits_key.tcl,$(TOP_SYNTH_KEY) $(call limits_key,$(PROJECT_ROOT)/signoff/marten_rsi.limits.toml))
 TOP_PLACE_KEY := $(call hash,,$(TOP_FLOORPLAN_KEY))
 
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \

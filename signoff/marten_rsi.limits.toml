@@ -71,3 +71,9 @@ min = 148.8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# the strip that follows from the partitions' outline at 52% utilisation, with channels,
+# ends and bands at 12 um (4 um on the south edge)
+[[goal]]
+figure = "die_area_um2"
+max = 200500
