@@ -39,7 +39,6 @@ PORT_CTS_KEY := $(call hash,$(PORT_ROUTE_FILES),$(PORT_PLACE_KEY))
 PORT_GRT_KEY := $(call hash,,$(PORT_CTS_KEY))
 PORT_ROUTE_KEY := $(call hash,,$(PORT_GRT_KEY))
 PORT_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/,common/net_names.tcl common/clock_vt.tcl rsi_port/final_pre.tcl),$(PORT_ROUTE_KEY))
-PORT_ECO_KEY := $(call hash,$(FLOW_DIR)/rsi_port/eco.tcl,$(PORT_ROUTE_KEY))
 PORT_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl,$(PORT_FINAL_KEY))
 TOP_SYNTH_KEY := $(call hash,$(TOP_OWN_FILES) $(FLOW_COMMON) $(FLOW_DIR)/marten_rsi/config.mk,$(TOP_OWN_FILES) $(FLOW_SETTINGS) $(PORT_ABSTRACT_KEY))
 TOP_FLOORPLAN_FILES := $(addprefix $(FLOW_DIR)/marten_rsi/,size.tcl floorplan.tcl pdn.tcl pdn_vias.tcl scan_stitch.tcl)
@@ -110,35 +109,26 @@ $(PORT_STAMPS)/abstract.$(PORT_ABSTRACT_KEY): | $(PORT_STAMPS)/place.$(PORT_PLAC
 # clock tree to GDS, a database a stage
 PORT_ROUTE_ORFS = $(call orfs,rsi_port,$(PORT_FILES),route.mk)
 PORT_VIEWS := $(FLOW_BUILD)/rsi_port/views
-.PHONY: flow-port-grt flow-port-route flow-port-eco flow-port-final flow-port-views
+.PHONY: flow-port-grt flow-port-route flow-port-final flow-port-views
 
 flow-port-grt: $(PORT_STAMPS)/grt.$(PORT_GRT_KEY)
 flow-port-route: $(PORT_STAMPS)/route.$(PORT_ROUTE_KEY)
-flow-port-eco: $(PORT_STAMPS)/eco.$(PORT_ECO_KEY)
 flow-port-final: $(PORT_STAMPS)/final.$(PORT_FINAL_KEY)
 flow-port-views: $(PORT_STAMPS)/views.$(PORT_VIEWS_KEY)
 
 $(PORT_STAMPS)/cts.$(PORT_CTS_KEY): | $(PORT_STAMPS)/place.$(PORT_PLACE_KEY)
-	rm -f $(PORT_STAMPS)/cts.* $(PORT_STAMPS)/grt.* $(PORT_STAMPS)/route.* $(PORT_STAMPS)/eco.* $(PORT_STAMPS)/final.* $(PORT_STAMPS)/views.*
+	rm -f $(PORT_STAMPS)/cts.* $(PORT_STAMPS)/grt.* $(PORT_STAMPS)/route.* $(PORT_STAMPS)/final.* $(PORT_STAMPS)/views.*
 	$(PORT_ROUTE_ORFS) do-cts
 	mkdir -p $(@D) && touch $@
 
 $(PORT_STAMPS)/grt.$(PORT_GRT_KEY): | $(PORT_STAMPS)/cts.$(PORT_CTS_KEY)
-	rm -f $(PORT_STAMPS)/grt.* $(PORT_STAMPS)/route.* $(PORT_STAMPS)/eco.* $(PORT_STAMPS)/final.* $(PORT_STAMPS)/views.*
+	rm -f $(PORT_STAMPS)/grt.* $(PORT_STAMPS)/route.* $(PORT_STAMPS)/final.* $(PORT_STAMPS)/views.*
 	$(PORT_ROUTE_ORFS) do-5_1_grt
 	mkdir -p $(@D) && touch $@
 
 $(PORT_STAMPS)/route.$(PORT_ROUTE_KEY): | $(PORT_STAMPS)/grt.$(PORT_GRT_KEY)
-	rm -f $(PORT_STAMPS)/route.* $(PORT_STAMPS)/eco.* $(PORT_STAMPS)/final.* $(PORT_STAMPS)/views.*
+	rm -f $(PORT_STAMPS)/route.* $(PORT_STAMPS)/final.* $(PORT_STAMPS)/views.*
 	$(PORT_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-	mkdir -p $(@D) && touch $@
-
-# The ECO on the routed database is a trial: its detailed route reported over a million
-# markers on the untouched wiring (runs/port_route.rst), so its result, 5_4_eco.odb, does not
-# feed the final stage yet.
-$(PORT_STAMPS)/eco.$(PORT_ECO_KEY): | $(PORT_STAMPS)/route.$(PORT_ROUTE_KEY)
-	rm -f $(PORT_STAMPS)/eco.*
-	$(PORT_ROUTE_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/rsi_port/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	mkdir -p $(@D) && touch $@
 
 $(PORT_STAMPS)/final.$(PORT_FINAL_KEY): | $(PORT_STAMPS)/route.$(PORT_ROUTE_KEY)
