@@ -10,6 +10,7 @@ close $channel
 set module ""
 set cells {}
 set area {}
+set registers {}
 set boxes 0
 set reported ""
 foreach line [split $text \n] {
@@ -25,6 +26,7 @@ foreach line [split $text \n] {
         }
         dict set cells $instance 0
         dict set area $instance 0.0
+        dict set registers $instance 0
         continue
     }
     if {[info exists in_hierarchy] && $reported eq "" && [regexp {^\s+(\d+)\s+\S+\s+cells$} $line -> count]} {
@@ -39,6 +41,7 @@ foreach line [split $text \n] {
             incr boxes $count
         } else {
             dict set area $instance [expr {[dict get $area $instance] + $cell_area}]
+            if {[string match DFF* $cell]} { dict incr registers $instance $count }
         }
     }
 }
@@ -63,17 +66,17 @@ proc module_of {instance} {
     return $name
 }
 
-puts [format "%-32s %-24s %7s %10s" instance module cells "area um2"]
-puts [format "%-32s %-24s %7d %10.1f" "(own cells)" $design [dict get $cells ""] [dict get $area ""]]
+puts [format "%-32s %-24s %7s %9s %10s" instance module cells registers "area um2"]
+puts [format "%-32s %-24s %7d %9d %10.1f" "(own cells)" $design [dict get $cells ""] [dict get $registers ""] [dict get $area ""]]
 foreach instance [lsort -dictionary [dict keys $cells]] {
     set level [llength [split $instance .]]
     if {$instance eq "" || $level > $depth} continue
     set indent [string repeat "  " [expr {$level - 1}]]
-    puts [format "%-32s %-24s %7d %10.1f" $indent[lindex [split $instance .] end] [module_of $instance] \
-        [below $cells $instance] [below $area $instance]]
+    puts [format "%-32s %-24s %7d %9d %10.1f" $indent[lindex [split $instance .] end] [module_of $instance] \
+        [below $cells $instance] [below $registers $instance] [below $area $instance]]
 }
 set total [below $cells ""]
-puts [format "%-32s %-24s %7d %10.1f" total "" $total [below $area ""]]
+puts [format "%-32s %-24s %7d %9d %10.1f" total "" $total [below $registers ""] [below $area ""]]
 
 # the sum of the modules must give the tool's own total
 if {$total + $boxes != $reported} {
