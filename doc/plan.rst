@@ -39,7 +39,8 @@ as one where it appears.
    * - Partition
      - about 25,000 cells, 2 x 256x128 and 4 x 256x64 SRAMs
    * - Top
-     - about 14,000 cells of its own, 8 partitions, 48 SRAMs in all
+     - 17,988 cells of its own at synthesis (planned at about 14,000), 8
+       partitions, 48 SRAMs in all
    * - ``STASH_ENTRIES``
      - 2 (legal 2 to 8), chosen after the first synthesis
    * - Slow corner
@@ -85,10 +86,88 @@ Partition units
      - One registered hop of the register chain; two registers of the time
        bus (the input registered at the pins, then the add of two steps)
 
-The top contains ``rsi_apb_bridge`` (APB slave and four-phase handshake
-into ``clk``), ``rsi_chain_ends`` (launch and return of the register
-chain), ``rsi_merger`` (skid buffers and two round-robin arbiters),
-``rsi_reset`` (reset synchronisers) and the top registers.
+Top units
+~~~~~~~~~
+
+The top's own logic was planned at about 14,000 cells and measured
+17,988 cells at synthesis. The table gives each unit with its submodules
+from the statistics of the top's synthesis in run T17c, which keeps every
+module (``SYNTH_HIERARCHICAL``, no minimum size). ``make unit-cells``
+(``scripts/unit_cells.mk``) repeats that synthesis with the flow's own
+script and settings in a work folder of its own, and its report is
+identical. The units sum to 17,988 cells, the figure that ``signoff``
+counts over the whole synthesised netlist (``synth_cells`` in S24), so the
+table accounts for every cell of that count.
+Area is the cells' area at synthesis, before placement adds buffers, the
+clock tree and hold buffers (2,898.7 um\ :sup:`2` of cells in S24).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 12 12
+
+   * - Unit (instances)
+     - Function
+     - Cells
+     - Registers
+     - Area (um\ :sup:`2`)
+   * - ``rsi_apb_bridge``
+     - APB slave on ``pclk`` (``rsi_apb_side``, 353 cells) and the
+       four-phase handshake into ``clk`` (``rsi_core_side``, 88 cells)
+     - 443
+     - 125
+     - 63.85
+   * - ``rsi_chain_ends``
+     - Launch and return of the register chain
+     - 334
+     - 162
+     - 56.13
+   * - ``rsi_merger_skid`` (8)
+     - 2-entry skid buffer of each port, 1,530 cells each, of which 1,008
+       select the next head (``rsi_merger_head_next``)
+     - 12,240
+     - 2,040
+     - 1,443.92
+   * - ``rsi_merger_lane`` (2)
+     - Round-robin arbiter and the two-entry output stage of each lane,
+       2,393 cells each, of which 1,552 select the granted head and the
+       next lane entry (``rsi_merger_grant_data``)
+     - 4,786
+     - 520
+     - 534.12
+   * - ``rsi_reset``
+     - Reset synchronisers and the reset register above each partition
+     - 39
+     - 16
+     - 6.22
+   * - ``rsi_top_regs``
+     - Top registers
+     - 143
+     - 33
+     - 19.92
+   * - ``marten_rsi``
+     - Tie and buffer cells of the top module itself
+     - 3
+     - 0
+     - 0.19
+   * - Total
+     -
+     - 17,988
+     - 2,896
+     - 2,124.32
+
+``rsi_merger`` itself holds no cells beyond its skid buffers and lanes
+(17,026 cells in all, 95% of the top). Its registers are the plan's: two
+126-bit entries for each port and two 128-bit entries for each lane. The
+estimate was passed by the selects in front of them, about 8 cells a bit
+at a skid head and 12 at a lane register. A skid head chooses among the
+tail, the input and itself for both outcomes of a take, and a lane
+register picks one of four heads and then the spare or itself for both
+levels of ``lane_ready``. Both selects are computed ahead of the late
+signal, which then makes only the final 2-to-1 choice at the register.
+They came with the RTL changes after runs T6, T7 and S17 (run records of
+T6, T7 and T16). The kit's flop has an inverted output only
+(``DFFHQNx1``), and the mapper buffers for the 1.12 ns cycle, so the
+top's cells include 3,451 inverters and 1,401 buffers.
 
 Frame schedule
 ~~~~~~~~~~~~~~
@@ -400,7 +479,8 @@ rounded to 112.32 um (2,080 sites of 0.054 um), which gives 52.0%.
      - 54.5% at R3; 51.4% at P4
    * - Top die
      - 1,006.56 x 172.06 um
-     - 1,061.86 x 179.28 um on R3; 1,117.15 x 179.28 um on P4 (not built yet)
+     - 1,061.86 x 179.28 um on R3; 1,117.15 x 179.28 um on P4, built from
+       run T10 on and in T17m
 
 The outline was corrected from the measured areas of the routed run R3:
 the core width now allows for the 13.6% growth of the cell area from the
@@ -459,12 +539,16 @@ Top strip
 ~~~~~~~~~
 
 The top places the eight partitions in one row with 12 um channels and
-12 um at each end, a 12 um band along the north edge and a 4 um band along
-the south edge. The partition pitch is 124.32 um, and the die is 12 + 8 x
-112.32 + 7 x 12 + 12 = 1,006.56 um wide and 4 + 156.06 + 12 = 172.06 um
-high, a ratio of 5.9:1 (estimate until the outline is measured). The MAC
-pins of port *k* stand on the south edge directly below partition *k*'s
-MAC pins.
+12 um at each end, a band of about 12 um along the north edge and one of
+about 4 um along the south edge. The first outline, from the estimated
+partition of 112.32 x 156.06 um, was 1,006.56 x 172.06 um. As built from
+the measured partition of 126.144 x 162.00 um (run T17m on P11c), the
+partition pitch is 138.144 um, and the die is 12 + 8 x 126.144 + 7 x 12 +
+12 = 1,117.152 um wide. Its height is 4 + 162.00 + 12 = 178 um rounded up
+to whole 2.16 um steps, 179.28 um, so the partitions stand from y = 4.32
+to 166.32 um and the north band is 12.96 um high. The ratio is 6.2:1.
+The MAC pins of port *k* stand on the south edge directly below
+partition *k*'s MAC pins.
 
 The merger, the APB bridge and the clock root sit at the centre of the
 north band. The descriptor buses run east and west on M6 over the northern
@@ -473,9 +557,10 @@ and 4 the buses of the three partitions beyond pass (384 wires). At the
 M6 pitch of 0.064 um they take about 25 um of height, or about 49 um at
 half the tracks, within the counter-bank row and the upper middle band.
 
-The top's own cells go in the bands, channels and ends, about 33,000
-um\ :sup:`2` in all. Its 14,000 cells take about 2,000 um\ :sup:`2` at the
-partition's average cell area (estimate). The skid buffers, lane
+The top's own cells go in the bands, channels and ends, 31,823
+um\ :sup:`2` of the core in T17m. Its 17,988 cells took 2,124 um\ :sup:`2`
+at synthesis and 2,898.7 um\ :sup:`2` placed and routed with the tree and
+buffers (S24), 9.1% of that area. The skid buffers, lane
 registers and bridge cluster at the centre of the north band and in the
 two channels beside it, and the repeaters of the descriptor buses and the
 chain stand in the channels they cross.

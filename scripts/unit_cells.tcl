@@ -67,16 +67,16 @@ proc module_of {instance} {
 }
 
 puts [format "%-32s %-24s %7s %9s %10s" instance module cells registers "area um2"]
-puts [format "%-32s %-24s %7d %9d %10.1f" "(own cells)" $design [dict get $cells ""] [dict get $registers ""] [dict get $area ""]]
+puts [format "%-32s %-24s %7d %9d %10.2f" "(own cells)" $design [dict get $cells ""] [dict get $registers ""] [dict get $area ""]]
 foreach instance [lsort -dictionary [dict keys $cells]] {
     set level [llength [split $instance .]]
     if {$instance eq "" || $level > $depth} continue
     set indent [string repeat "  " [expr {$level - 1}]]
-    puts [format "%-32s %-24s %7d %9d %10.1f" $indent[lindex [split $instance .] end] [module_of $instance] \
+    puts [format "%-32s %-24s %7d %9d %10.2f" $indent[lindex [split $instance .] end] [module_of $instance] \
         [below $cells $instance] [below $registers $instance] [below $area $instance]]
 }
 set total [below $cells ""]
-puts [format "%-32s %-24s %7d %9d %10.1f" total "" $total [below $registers ""] [below $area ""]]
+puts [format "%-32s %-24s %7d %9d %10.2f" total "" $total [below $registers ""] [below $area ""]]
 
 # the sum of the modules must give the tool's own total
 if {$total + $boxes != $reported} {
