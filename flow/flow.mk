@@ -158,12 +158,6 @@ $(PORT_STAMPS)/views.$(PORT_VIEWS_KEY): | $(PORT_STAMPS)/final.$(PORT_FINAL_KEY)
 	cp $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/
 	mkdir -p $(@D) && touch $@
 
-# picture of the routed partition, from its GDS
-.PHONY: flow-port-image
-flow-port-image: | $(PORT_STAMPS)/final.$(PORT_FINAL_KEY)
-	klayout -zz -rd gds=$(PORT_RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd image=$(FLOW_BUILD)/rsi_port/route.png -rd width=480 -rd height=600 -r $(FLOW_DIR)/common/gds_image.py
-
 TOP_STAMPS := $(FLOW_BUILD)/marten_rsi/stamps
 TOP_RESULTS := $(FLOW_BUILD)/marten_rsi/results/asap7/marten_rsi/base
 TOP_REPORTS := $(FLOW_BUILD)/marten_rsi/reports/asap7/marten_rsi/base

@@ -88,13 +88,3 @@ $(TOP_STAMPS)/views.$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 	done
 	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/
 	mkdir -p $(@D) && touch $@
-
-# pictures: the H-tree over the globally routed strip, and the routed top from its GDS
-.PHONY: flow-top-htree-image flow-top-image
-flow-top-htree-image: flow-top-grt
-	DATABASE=$(TOP_RESULTS)/5_1_grt.odb IMAGE=$(PROJECT_ROOT)/runs/marten_rsi_htree.png \
-		openroad -no_splash -exit $(FLOW_DIR)/marten_rsi/htree_image.tcl
-
-flow-top-image: flow-top-final
-	klayout -zz -rd gds=$(TOP_RESULTS)/6_final.gds -rd layers=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
-		-rd image=$(PROJECT_ROOT)/runs/marten_rsi_route.png -rd width=1200 -rd height=220 -r $(FLOW_DIR)/common/gds_image.py
