@@ -560,10 +560,16 @@ half the tracks, within the counter-bank row and the upper middle band.
 The top's own cells go in the bands, channels and ends, 31,823
 um\ :sup:`2` of the core in T17m. Its 17,988 cells took 2,124 um\ :sup:`2`
 at synthesis and 2,898.7 um\ :sup:`2` placed and routed with the tree and
-buffers (S24), 9.1% of that area. The skid buffers, lane
-registers and bridge cluster at the centre of the north band and in the
-two channels beside it, and the repeaters of the descriptor buses and the
-chain stand in the channels they cross.
+buffers (S24), 9.1% of that area. The plan put the skid buffers, lane
+registers and bridge at the centre of the north band and in the two
+channels beside it. The floorplan gives them no region, and in T17m the
+placer spread them along the band instead: each skid buffer stands in the
+band above its own partition, most of lane 0 above partitions 2 and 3
+(x = 350 to 450 um), most of lane 1 above partitions 4 and 5 (x = 650 to
+800 um), and the bridge and top registers between x = 450 and 500 um. The
+centre of the band, between x = 500 and 600 um, holds few cells besides
+the clock root. The repeaters of the descriptor buses and the chain stand
+in the channels they cross.
 
 Routing layers
 ~~~~~~~~~~~~~~
