@@ -36,7 +36,7 @@ Outline
      - Signals on M2 to M7 (the partitions use M1 to M5 inside), supplies
        on M8 and M9
 
-The plan's first outline of 1,006.56 x 172.06 um was replaced once the
+The first outline, 1,006.56 x 172.06 um, was replaced once the
 partition's area was measured (design manual, "Partition outline").
 
 Clocks and resets
@@ -65,9 +65,9 @@ Clocks and resets
        while it is low.
      - 4 ``pclk`` cycles
 
-Every flop inside has a synchronous reset behind a two-flop synchroniser,
-so a reset needs running clocks and takes effect a few cycles after the
-pin falls. After ``rst_n`` rises, each partition initialises its tables
+Both resets pass two-flop synchronisers, and every flop inside has a
+synchronous reset, so a reset needs running clocks and takes effect a few
+cycles after the pin falls. After ``rst_n`` rises, each partition initialises its tables
 and counters for 256 cycles. Frames that start during that time are
 ignored, and partition register accesses wait for it.
 ``STATUS.INIT_DONE`` shows the end. Either reset may be applied alone, and
@@ -75,7 +75,8 @@ the outcome for a transfer in flight is given in the interface manual.
 
 The clock tree inside the block is built and balanced against the
 ``clk`` pin, and the chip's tree only has to deliver ``clk`` to that pin.
-Measured flat on T17m with P11c's parasitics at the slow corner:
+Measured flat on T17m with P11c's parasitics, at the slow corner unless
+FF is named:
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +188,8 @@ register (reset value 1). Software must write ``TIME_STEP`` in every
 partition with the counter's increment per cycle, so that every partition
 shows the time at the top's pin in the same cycle. At the reset value
 the partitions agree only for a counter that advances by 1 a cycle. A
-descriptor's timestamp is
-the local time in the cycle of the frame's start beat.
+descriptor's timestamp is the local time in the cycle of the frame's
+start beat.
 
 Descriptor lanes
 ----------------
@@ -262,8 +263,8 @@ edge, so its pad would reach 3.8 um past the die. Its two eastern straps
 are left out because they would pass the end of the M8 straps.
 
 The static IR limit of 3% per rail is shared as 1% in the partition and
-2% in the top. All figures are estimates, because they include the SRAM
-power of the fakeram models.
+2% in the top. All figures are estimates, because their SRAM power comes
+from the fakeram models or from the specification's assumed figures.
 
 .. list-table::
    :header-rows: 1
@@ -450,11 +451,9 @@ through the whole flow, into ``build/views/``.
        files carry the same parasitics.
    * - SDC
      - The constraints as the flow read them when it wrote the views
-   * - Pin order
-     - The pin-order table of the hand-off set, with every pin's edge,
-       layer and position
 
-The sign-off constraints are ``constraints/marten_rsi.sdc`` and
+The pin-order table of the hand-off set gives every pin's edge, layer and
+position. The sign-off constraints are ``constraints/marten_rsi.sdc`` and
 ``constraints/rsi_port.sdc``, read with ``SDC_MODE`` set to ``func`` or
 ``shift``. They take their figures from the limits files in ``signoff/``
 and use helper procedures of the installed ``signoff`` command, so they
@@ -476,16 +475,15 @@ Known limitations
   arrival while the path is launched inside ``u_port7``.
 - The views were written with ``scan_en`` left free, as the flow times
   it, and not in either sign-off mode. The top's Liberty views therefore
-  carry a functional-speed arc into ``scan_en``, and the slow view's own
-  report shows -14.2 ps on ``scan_en`` into ``u_port7``, a path that
-  neither sign-off mode times (``scan_en`` is a constant in ``func`` and
-  the cycle is 10 ns in ``shift``).
+  carry setup and hold arcs on ``scan_en`` (at SS, 554 to 568 ps of setup
+  and 344 to 365 ps of hold against ``clk``), and the slow view's own
+  report shows -14.2 ps on ``scan_en`` into ``u_port7``. Neither sign-off
+  mode times these paths, because ``scan_en`` is a constant in ``func``
+  and the cycle is 10 ns in ``shift``. Chip timing should hold
+  ``scan_en`` constant in functional mode.
 - DRC passes with no violation beyond the kit's stock classes, and
   271,198 stock markers remain (S24).
-- The SRAMs are untested by scan, and their content does not survive
-  shift.
-- Insertion delay stands 52 ps under its limit at SS (548.0 ps, T17m
-  with P11c).
+- The SRAMs are untested by scan (see "Scan and test modes").
 
 Estimates
 ---------
