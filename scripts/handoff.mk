@@ -1,0 +1,59 @@
+# hand-off set of both levels in build/handoff
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SDC_DIR := build/handoff_sdc
+HANDOFF_LEVELS := rsi_port marten_rsi
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := slow typical fast
+
+# The flat timing reports and the H-tree note come from a target of their own, which writes
+# HANDOFF_REPORTS_DIR. Once HANDOFF_REPORTS_TARGET names it (flat-reports), they are copied
+# to build/handoff/flat_reports and enter the manifest.
+HANDOFF_REPORTS_TARGET ?=
+HANDOFF_REPORTS_DIR ?= build/flat_reports
+
+PORT_DATABASE := $(PORT_RESULTS)/6_final.odb
+TOP_DATABASE := $(TOP_RESULTS)/6_final.odb
+HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
+
+.PHONY: handoff handoff-sdc
+
+handoff: views $(HANDOFF_REPORTS_TARGET)
+	$(MAKE) --no-print-directory handoff-sdc
+	rm -rf $(HANDOFF_DIR)
+	set -e; for level in $(HANDOFF_LEVELS); do \
+		mkdir -p $(HANDOFF_DIR)/$$level; \
+		cp build/views/$$level/6_final.gds $(HANDOFF_DIR)/$$level/$$level.gds; \
+		cp build/views/$$level/6_final.v $(HANDOFF_DIR)/$$level/$$level.v; \
+		cp build/views/$$level/$$level.lef $(HANDOFF_DIR)/$$level/; \
+		for corner in $(HANDOFF_CORNERS); do \
+			cp build/views/$$level/$${level}_$$corner.lib build/views/$$level/$${level}_$$corner.spef $(HANDOFF_DIR)/$$level/; \
+		done; \
+		for mode in $(HANDOFF_MODES); do cp $(HANDOFF_SDC_DIR)/$${level}_$$mode.sdc $(HANDOFF_DIR)/$$level/; done; \
+		grep -q scan_lockup $(HANDOFF_DIR)/$$level/$$level.v || { echo "handoff: $$level.v has no scan lockup latch"; exit 1; }; \
+	done
+	$(if $(HANDOFF_REPORTS_TARGET),cp -r $(HANDOFF_REPORTS_DIR) $(HANDOFF_DIR)/flat_reports)
+	ls -lR $(HANDOFF_DIR)
+
+# resolved constraints of each mode
+# OpenSTA cannot replace an input delay that has a reference pin, so each mode is read in a
+# session of its own.
+handoff-sdc: $(HANDOFF_SDCS)
+
+HANDOFF_SDC_SESSION = OUTPUT=$@.part MODE=$* FLOW_HOME=$(FLOW_HOME) openroad -no_splash -threads 1 -exit scripts/handoff_sdc.tcl \
+	> $(@:.sdc=.log) 2>&1 || { tail -5 $(@:.sdc=.log); exit 1; }; mv $@.part $@
+HANDOFF_SDC_INPUTS = scripts/handoff_sdc.tcl constraints/limits.tcl /opt/signoff/sdc.tcl
+
+$(HANDOFF_SDC_DIR)/rsi_port_%.sdc: $(PORT_DATABASE) $(foreach corner,$(HANDOFF_CORNERS),$(PORT_VIEWS)/rsi_port_$(corner).spef) \
+		constraints/rsi_port.sdc signoff/rsi_port.limits.toml $(HANDOFF_SDC_INPUTS)
+	mkdir -p $(@D)
+	DESIGN=rsi_port DATABASE=$(PORT_DATABASE) SPEF=$(PORT_VIEWS)/rsi_port_@corner.spef \
+		EXTRA_LIBS="$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,fakeram_256x128.lib fakeram_256x64.lib)" \
+		$(HANDOFF_SDC_SESSION)
+
+$(HANDOFF_SDC_DIR)/marten_rsi_%.sdc: $(TOP_DATABASE) $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEWS)/marten_rsi_$(corner).spef $(PORT_TOP_VIEWS)/rsi_port_$(corner).lib) \
+		constraints/marten_rsi.sdc signoff/marten_rsi.limits.toml $(HANDOFF_SDC_INPUTS)
+	mkdir -p $(@D)
+	DESIGN=marten_rsi DATABASE=$(TOP_DATABASE) SPEF=$(TOP_VIEWS)/marten_rsi_@corner.spef \
+		EXTRA_LIBS="$(PORT_TOP_VIEWS)/rsi_port_@corner.lib" \
+		$(HANDOFF_SDC_SESSION)
