@@ -1,7 +1,9 @@
-# hand-off set of both levels in build/handoff
+# hand-off set of both levels in build/handoff, and its manifest in handoff/
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SDC_DIR := build/handoff_sdc
+HANDOFF_CHECK_DIR := build/handoff_check
+HANDOFF_RUN ?=
 HANDOFF_LEVELS := rsi_port marten_rsi
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
@@ -15,8 +17,9 @@ HANDOFF_REPORTS_DIR ?= build/flat_reports
 PORT_DATABASE := $(PORT_RESULTS)/6_final.odb
 TOP_DATABASE := $(TOP_RESULTS)/6_final.odb
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
+HANDOFF_STAGES = final stages rsi_port $(subst final.,,$(notdir $(wildcard $(PORT_STAMPS)/final.*))) and marten_rsi $(subst final.,,$(notdir $(wildcard $(TOP_STAMPS)/final.*)))
 
-.PHONY: handoff handoff-sdc
+.PHONY: handoff handoff-sdc handoff-manifest handoff-manifest-check
 
 handoff: views $(HANDOFF_REPORTS_TARGET)
 	$(MAKE) --no-print-directory handoff-sdc
@@ -57,3 +60,18 @@ $(HANDOFF_SDC_DIR)/marten_rsi_%.sdc: $(TOP_DATABASE) $(foreach corner,$(HANDOFF_
 	DESIGN=marten_rsi DATABASE=$(TOP_DATABASE) SPEF=$(TOP_VIEWS)/marten_rsi_@corner.spef \
 		EXTRA_LIBS="$(PORT_TOP_VIEWS)/rsi_port_@corner.lib" \
 		$(HANDOFF_SDC_SESSION)
+
+# committed manifest
+HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --stages "$(HANDOFF_STAGES)"
+
+handoff-manifest:
+	$(HANDOFF_MANIFEST) --out handoff/manifest.csv
+
+# The check writes the manifest afresh into build/handoff_check and fails on any difference.
+# The source line names the run and commit, so it is left out of the comparison.
+handoff-manifest-check:
+	rm -rf $(HANDOFF_CHECK_DIR)/manifest.csv
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	$(HANDOFF_MANIFEST) --out $(HANDOFF_CHECK_DIR)/manifest.csv
+	diff <(grep -v '^source: ' handoff/manifest.csv) <(grep -v '^source: ' $(HANDOFF_CHECK_DIR)/manifest.csv)
+	@echo "handoff manifest check: PASS"
