@@ -1,4 +1,4 @@
-# hand-off set of both levels in build/handoff, and its manifest in handoff/
+# hand-off set of both levels in build/handoff, and its manifest and the pin order in handoff/
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SDC_DIR := build/handoff_sdc
@@ -19,7 +19,7 @@ TOP_DATABASE := $(TOP_RESULTS)/6_final.odb
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
 HANDOFF_STAGES = final stages rsi_port $(subst final.,,$(notdir $(wildcard $(PORT_STAMPS)/final.*))) and marten_rsi $(subst final.,,$(notdir $(wildcard $(TOP_STAMPS)/final.*)))
 
-.PHONY: handoff handoff-sdc handoff-manifest handoff-manifest-check
+.PHONY: handoff handoff-sdc handoff-manifest handoff-pins handoff-manifest-check handoff-pins-check
 
 handoff: views $(HANDOFF_REPORTS_TARGET)
 	$(MAKE) --no-print-directory handoff-sdc
@@ -61,17 +61,28 @@ $(HANDOFF_SDC_DIR)/marten_rsi_%.sdc: $(TOP_DATABASE) $(foreach corner,$(HANDOFF_
 		EXTRA_LIBS="$(PORT_TOP_VIEWS)/rsi_port_@corner.lib" \
 		$(HANDOFF_SDC_SESSION)
 
-# committed manifest
+# committed files, written from the set and the final databases
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --stages "$(HANDOFF_STAGES)"
+HANDOFF_PINS = openroad -no_splash -threads 1 -exit -python scripts/handoff_pins.py --partition $(PORT_DATABASE) --top $(TOP_DATABASE)
 
 handoff-manifest:
 	$(HANDOFF_MANIFEST) --out handoff/manifest.csv
 
-# The check writes the manifest afresh into build/handoff_check and fails on any difference.
-# The source line names the run and commit, so it is left out of the comparison.
+handoff-pins:
+	$(HANDOFF_PINS) --out handoff
+
+# The checks write afresh into build/handoff_check and fail on any difference. The manifest's
+# source line names the run and commit, so it is left out of the comparison.
 handoff-manifest-check:
 	rm -rf $(HANDOFF_CHECK_DIR)/manifest.csv
 	mkdir -p $(HANDOFF_CHECK_DIR)
 	$(HANDOFF_MANIFEST) --out $(HANDOFF_CHECK_DIR)/manifest.csv
 	diff <(grep -v '^source: ' handoff/manifest.csv) <(grep -v '^source: ' $(HANDOFF_CHECK_DIR)/manifest.csv)
 	@echo "handoff manifest check: PASS"
+
+handoff-pins-check:
+	rm -rf $(HANDOFF_CHECK_DIR)/pins
+	$(HANDOFF_PINS) --out $(HANDOFF_CHECK_DIR)/pins
+	diff handoff/rsi_port_pins.csv $(HANDOFF_CHECK_DIR)/pins/rsi_port_pins.csv
+	diff handoff/marten_rsi_pins.csv $(HANDOFF_CHECK_DIR)/pins/marten_rsi_pins.csv
+	@echo "handoff pins check: PASS"
