@@ -1,4 +1,5 @@
-# hand-off set of both levels in build/handoff, and its manifest and the pin order in handoff/
+# hand-off set of both levels in build/handoff, and its manifest, the pin order and the
+# partition budgets in handoff/
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_SDC_DIR := build/handoff_sdc
@@ -19,7 +20,8 @@ TOP_DATABASE := $(TOP_RESULTS)/6_final.odb
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_SDC_DIR)/$(level)_$(mode).sdc))
 HANDOFF_STAGES = final stages rsi_port $(subst final.,,$(notdir $(wildcard $(PORT_STAMPS)/final.*))) and marten_rsi $(subst final.,,$(notdir $(wildcard $(TOP_STAMPS)/final.*)))
 
-.PHONY: handoff handoff-sdc handoff-manifest handoff-pins handoff-manifest-check handoff-pins-check
+.PHONY: handoff handoff-sdc handoff-manifest handoff-pins handoff-budgets \
+	handoff-manifest-check handoff-pins-check handoff-budgets-check
 
 handoff: views $(HANDOFF_REPORTS_TARGET)
 	$(MAKE) --no-print-directory handoff-sdc
@@ -64,12 +66,16 @@ $(HANDOFF_SDC_DIR)/marten_rsi_%.sdc: $(TOP_DATABASE) $(foreach corner,$(HANDOFF_
 # committed files, written from the set and the final databases
 HANDOFF_MANIFEST = python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --run "$(HANDOFF_RUN)" --stages "$(HANDOFF_STAGES)"
 HANDOFF_PINS = openroad -no_splash -threads 1 -exit -python scripts/handoff_pins.py --partition $(PORT_DATABASE) --top $(TOP_DATABASE)
+HANDOFF_BUDGETS = python3 scripts/handoff_budgets.py --sdc '$(HANDOFF_DIR)/rsi_port/rsi_port_{mode}.sdc'
 
 handoff-manifest:
 	$(HANDOFF_MANIFEST) --out handoff/manifest.csv
 
 handoff-pins:
 	$(HANDOFF_PINS) --out handoff
+
+handoff-budgets:
+	$(HANDOFF_BUDGETS) --out handoff/rsi_port_budgets.csv
 
 # The checks write afresh into build/handoff_check and fail on any difference. The manifest's
 # source line names the run and commit, so it is left out of the comparison.
@@ -86,3 +92,10 @@ handoff-pins-check:
 	diff handoff/rsi_port_pins.csv $(HANDOFF_CHECK_DIR)/pins/rsi_port_pins.csv
 	diff handoff/marten_rsi_pins.csv $(HANDOFF_CHECK_DIR)/pins/marten_rsi_pins.csv
 	@echo "handoff pins check: PASS"
+
+handoff-budgets-check:
+	rm -rf $(HANDOFF_CHECK_DIR)/rsi_port_budgets.csv
+	mkdir -p $(HANDOFF_CHECK_DIR)
+	$(HANDOFF_BUDGETS) --out $(HANDOFF_CHECK_DIR)/rsi_port_budgets.csv
+	diff handoff/rsi_port_budgets.csv $(HANDOFF_CHECK_DIR)/rsi_port_budgets.csv
+	@echo "handoff budgets check: PASS"
