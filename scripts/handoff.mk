@@ -21,7 +21,7 @@ HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES
 HANDOFF_STAGES = final stages rsi_port $(subst final.,,$(notdir $(wildcard $(PORT_STAMPS)/final.*))) and marten_rsi $(subst final.,,$(notdir $(wildcard $(TOP_STAMPS)/final.*)))
 
 .PHONY: handoff handoff-sdc handoff-manifest handoff-pins handoff-budgets \
-	handoff-manifest-check handoff-pins-check handoff-budgets-check
+	handoff-check handoff-manifest-check handoff-pins-check handoff-budgets-check
 
 handoff: views $(HANDOFF_REPORTS_TARGET)
 	$(MAKE) --no-print-directory handoff-sdc
@@ -79,6 +79,9 @@ handoff-budgets:
 
 # The checks write afresh into build/handoff_check and fail on any difference. The manifest's
 # source line names the run and commit, so it is left out of the comparison.
+handoff-check: handoff
+	$(MAKE) --no-print-directory -k handoff-manifest-check handoff-pins-check handoff-budgets-check
+
 handoff-manifest-check:
 	rm -rf $(HANDOFF_CHECK_DIR)/manifest.csv
 	mkdir -p $(HANDOFF_CHECK_DIR)
