@@ -10,6 +10,8 @@ include scripts/scan_shift.mk
 include scripts/flat_ir.mk
 include flow/top.mk
 include scripts/handoff.mk
+include scripts/unit_cells.mk
+include scripts/images.mk
 
 .PHONY: all cases check-cases bench ci ci-function ci-flow early-port early-top bump-sources clean \
 	signoff signoff-port signoff-top signoff-scripts views
