@@ -1,0 +1,157 @@
+Sign-off on the corrected SRAM power
+====================================
+
+The specification's limits changed in two places. The partition's
+``power.macro_mw`` now adds 0.1 mW to each ``fakeram_256x128`` way and
+nothing to the ``fakeram_256x64`` banks, since ``signoff`` adds that figure
+to each instance's Liberty power and the former 1.5 and 2.5 mW counted every
+SRAM twice. Both levels also have a goal on ``die_area_um2`` (20,500 um2 for
+``rsi_port``, 200,500 um2 for ``marten_rsi``). No layout changed for this
+record: the partition is P11c and the top T17m.
+
+Stage keys
+----------
+
+The floorplan keys of both levels hashed the whole limits file, so the new
+goal and power figure would have rebuilt both levels from the floorplan,
+although no stage reads them. The SDCs read only the ``[[timing.*]]``
+tables. ``flow/common/limits_key.tcl`` prints those tables, and the keys now
+hash its output, so that a goal or a power limit redoes no stage. Make stops
+on a limits file without such tables (tried on an empty file). The tables
+of the old and new limits files print the same at both levels. The stamps
+of the working build were renamed to the new keys once, after that
+comparison; a clean checkout builds every stage afresh.
+
+SRAM power
+----------
+
+S25 is ``signoff run signoff/rsi_port.toml -j 6`` on P11c with the new
+limits, without ``--record``. Every check passed except ``record``, which
+compared the new power with the figure recorded under the old limits:
+
+.. code-block:: text
+
+   FAIL  record       15 of 16 items passed, 0 s
+           fail power_mw: 19.429, recorded as 30.229 (within 0.605)
+
+The power check's instance table (``power/instances.tsv``, workload run,
+TT) gives each SRAM its Liberty power, to which the limits add 0.1 mW a
+way. Every instance counts at least the specification's figure, so the
+locked ``macro_mw`` does not misstate the requirement. These figures rest
+on the fakeram models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Liberty power (mW)
+     - Counted (mW)
+     - Specification (mW)
+   * - ``u_counters/u_bank0/u_ram``
+     - 256x64
+     - 2.531
+     - 2.531
+     - 1.5
+   * - ``u_counters/u_bank1/u_ram``
+     - 256x64
+     - 2.531
+     - 2.531
+     - 1.5
+   * - ``u_counters/u_bank2/u_ram``
+     - 256x64
+     - 2.531
+     - 2.531
+     - 1.5
+   * - ``u_counters/u_bank3/u_ram``
+     - 256x64
+     - 2.531
+     - 2.531
+     - 1.5
+   * - ``u_lookup/u_way0/u_ram``
+     - 256x128
+     - 2.534
+     - 2.634
+     - 2.5
+   * - ``u_lookup/u_way1/u_ram``
+     - 256x128
+     - 2.536
+     - 2.636
+     - 2.5
+
+Of each macro's Liberty power, 2.402 mW is the clock pin's internal power
+and 0.129 mW leakage; the switching power of its pins is below 5 uW.
+
+Top IR drop
+-----------
+
+S25t is ``signoff run signoff/marten_rsi.toml --only power,ir -j 8`` on
+T17m with S25. Each partition now counts with 19.43 mW instead of
+30.23 mW, and the top's power is 159.2 mW (245.6 mW in S24):
+
+.. code-block:: text
+
+   PASS  ir   drop/VDD  1.4236 % (at most 2), 9.97 mV at u_port1 (213.168, 85.32)
+              drop/VSS  1.2276 % (at most 2), 8.59 mV at u_port3 (489.264, 85.317)
+           note: nothing fails under the pending row marten_rsi:ir:drop/VDD in signoff 1.6d:
+                 remove the row if its fault is mended
+
+The worst VDD node is still ``u_port1``'s row of feed nodes midway between
+two VDD bump columns, and its drop fell with the partition's current (2.21%
+at 30.23 mW, 1.42% at 19.43 mW). The pending row was removed, so
+``signoff/pending`` is empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S24 (old limits)
+     - S25t (new limits)
+   * - partition power
+     - 30.23 mW
+     - 19.43 mW
+   * - top power
+     - 245.6 mW
+     - 159.2 mW
+   * - drop/VDD
+     - 2.21% (fail, pending)
+     - 1.42% (pass)
+   * - drop/VSS
+     - 1.91%
+     - 1.23%
+
+Whole runs
+----------
+
+S26 is ``signoff run signoff/rsi_port.toml -j 6 --record`` on P11c:
+SIGNOFF PASS, 28 passed (setup +32.3 ps, hold +5.1 ps, power 19.429 mW, die
+area 20,435 um2 against the goal of 20,500). S27 is ``signoff run
+signoff/marten_rsi.toml -j 8 --record`` on T17m with S26.
+
+Thin margins
+------------
+
+The three thin margins were read again on S24, S26 and the flat analysis of
+T17m. None has a cheap cure, and all pass.
+
+- Top setup, +4.1 ps at SS on ``scan_out[0]``. The path leaves ``u_port7``
+  on the falling edge from its last chain's lockup latch (0.43 ns inside
+  the partition) and is captured against the output budget, which counts
+  from the top's own register arrival. A cure at the cause is a retiming
+  flop or latch at the top's scan output, which changes the top's scan
+  stitch and reruns the top from placement.
+- Partition hold, +5.1 ps at FF from ``rst_n`` to
+  ``u_descriptor/store_count[1]``. The input's minimum budget of 0 counts
+  from the reference register (``u_cfg_hop/response_data[14]``, 170.5 ps),
+  while the capturing leaf of ``clk_regs`` arrives at 225.3 ps. A larger
+  hold margin on the input would rebuild the partition and then the top.
+- Flat hold, +5.4 ps at FF from ``frame_timestamp[40]`` to the scan input of
+  ``frame_timestamp[36]`` inside ``u_port0``, a direct shift hop. More
+  hold padding on the partition's shift paths would rebuild both levels.
+
+Partition ECO stage
+-------------------
+
+The partition's trial ECO on the routed database (``make flow-port-eco``)
+never fed the final database, and the partition meets setup and hold
+without it, so the stage and its script were taken out of the flow.
