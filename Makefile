@@ -8,6 +8,7 @@ include scripts/xcheck.mk
 include scripts/targets.mk
 include scripts/scan_shift.mk
 include scripts/flat_ir.mk
+include scripts/flat_reports.mk
 include flow/top.mk
 
 .PHONY: all cases check-cases bench ci ci-function ci-flow early-port early-top bump-sources clean \

@@ -147,3 +147,76 @@ if {[dict size $derates] != 4 || [tcl::mathfunc::max {*}[lmap value [dict values
 
 set session "corner $corner, mode $mode, [file tail $constraints], [expr {$parasitics ? "parasitics from SPEF" : "no parasitics"}],\
  [expr {$tree_built ? "clocks propagated" : "ideal clocks, no tree ($clock_loads loads on clk)"}]"
+
+# {early late} latency of clk at a pin for one transition, in ps from the edge that launched it
+proc latency {pin transition} {
+    set early {}
+    set late {}
+    foreach side {min max} {
+        foreach vertex [$pin vertices] {
+            set paths [$vertex path_iterator $transition $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {![regexp {^\S+ \S+ \S+ clk ([v^]) \(clock prop\)} [$path tag] -> mark]} continue
+                set edge [expr {$mark eq "^" ? "rise" : "fall"}]
+                set time [ps [expr {[$path arrival] - [[sta::find_clock clk] time $edge]}]]
+                if {$side eq "min"} { lappend early $time } else { lappend late $time }
+            }
+            $paths finish
+        }
+    }
+    if {![llength $early] || ![llength $late]} { return {} }
+    return [list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]]
+}
+
+proc active_edge {pin} {
+    foreach vertex [$pin vertices] {
+        set edges [$vertex out_edge_iterator]
+        while {[$edges has_next]} {
+            set edge [$edges next]
+            if {[$edge role] eq "Reg Clk to Q"} {
+                $edges finish
+                return [[lindex [$edge timing_arcs] 0] from_edge_name]
+            }
+        }
+        $edges finish
+    }
+    return ""
+}
+
+# {registers rams others}: {pin early late} of every register and SRAM clock pin on clk, and the
+# count of clock pins of other clocks
+proc clock_pin_latencies {} {
+    set registers {}
+    set rams {}
+    set others 0
+    foreach pin [sta::all_registers -clock_pins -edge_triggered] {
+        set edge [active_edge $pin]
+        set times [expr {$edge eq "" ? {} : [latency $pin $edge]}]
+        if {![llength $times]} { incr others; continue }
+        set name [get_full_name $pin]
+        if {[string match fakeram* [get_property [$pin instance] ref_name]]} {
+            lappend rams [list $name {*}$times]
+        } else {
+            lappend registers [list $name {*}$times]
+        }
+    }
+    return [list $registers $rams $others]
+}
+
+# {pin early late} of a partition's tap, read where its clk pin enters its first cells; the
+# latest of them when there are several
+proc tap_latency {instance} {
+    set tap {}
+    set connected [[get_pins $instance/clk] connected_pin_iterator]
+    while {[$connected has_next]} {
+        set pin [$connected next]
+        if {![$pin is_leaf] || ![$pin is_load] || ![string match $instance/* [get_full_name $pin]]} continue
+        set times [latency $pin rise]
+        if {[llength $times] && (![llength $tap] || [lindex $times 1] > [lindex $tap 2])} {
+            set tap [list [get_full_name $pin] {*}$times]
+        }
+    }
+    $connected finish
+    return $tap
+}

@@ -1,0 +1,31 @@
+# flat timing reports of the routed and extracted levels, one sta session a corner and mode
+FLAT_REPORTS_DIR ?= build/flat_reports
+FLAT_REPORTS_THREADS ?= 2
+FLAT_REPORTS_SIGNOFF ?= build/signoff
+FLAT_REPORTS_IR ?= build/flat_ir/routed/flat_ir.rpt
+FLAT_REPORTS_RUN ?= the netlists and parasitics in $(FLAT_REPORTS_SIGNOFF)
+FLAT_REPORTS_RUNS := $(foreach corner,slow fast,$(foreach mode,func shift,$(corner)-$(mode)))
+
+.PHONY: flat-reports flat-handoff
+
+flat-reports-%: FLAT_REPORTS_CORNER = $(word 1,$(subst -, ,$*))
+flat-reports-%: FLAT_REPORTS_TAG = $(if $(filter slow,$(FLAT_REPORTS_CORNER)),SS,FF)
+flat-reports-%:
+	mkdir -p $(FLAT_REPORTS_DIR)
+	set -o pipefail; CORNER=$(FLAT_REPORTS_CORNER) SIGNOFF_MODE=$(word 2,$(subst -, ,$*)) REPORT_DIR=$(FLAT_REPORTS_DIR)/$* \
+		TOP_NETLIST=$(FLAT_REPORTS_SIGNOFF)/marten_rsi/layout/final.v \
+		PARTITION_NETLIST=$(FLAT_REPORTS_SIGNOFF)/rsi_port/layout/final.v \
+		TOP_SPEF=$(FLAT_REPORTS_SIGNOFF)/marten_rsi/parasitics/$(FLAT_REPORTS_TAG).spef \
+		PARTITION_SPEF=$(FLAT_REPORTS_SIGNOFF)/rsi_port/parasitics/$(FLAT_REPORTS_TAG).spef \
+		sta -no_splash -threads $(FLAT_REPORTS_THREADS) -exit scripts/flat_reports.tcl | tee $(FLAT_REPORTS_DIR)/$*.log
+
+# the tables need the flat IR report of the same layouts (make flat-ir-routed); FLAT_REPORTS_RUN names
+# the runs in the committed tables
+flat-reports: $(addprefix flat-reports-,$(FLAT_REPORTS_RUNS))
+	python3 scripts/flat_tables.py $(FLAT_REPORTS_DIR) --ir $(FLAT_REPORTS_IR) --run "$(FLAT_REPORTS_RUN)" \
+		--out $(FLAT_REPORTS_DIR)/tables
+
+# the tables as committed under handoff/flat/
+flat-handoff: flat-reports
+	mkdir -p handoff/flat
+	cp $(FLAT_REPORTS_DIR)/tables/* handoff/flat/
