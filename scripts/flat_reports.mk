@@ -25,7 +25,7 @@ flat-reports: $(addprefix flat-reports-,$(FLAT_REPORTS_RUNS))
 	python3 scripts/flat_tables.py $(FLAT_REPORTS_DIR) --ir $(FLAT_REPORTS_IR) --run "$(FLAT_REPORTS_RUN)" \
 		--out $(FLAT_REPORTS_DIR)/tables
 
-# the tables as committed under handoff/flat/
-flat-handoff: flat-reports
-	mkdir -p handoff/flat
-	cp $(FLAT_REPORTS_DIR)/tables/* handoff/flat/
+# the tables of the last flat-reports as committed under handoff/flat/, which must name their runs
+flat-handoff:
+	@test "$(origin FLAT_REPORTS_RUN)" = "command line" || { echo "flat-handoff: name the runs, FLAT_REPORTS_RUN=..."; exit 1; }
+	python3 scripts/flat_tables.py $(FLAT_REPORTS_DIR) --ir $(FLAT_REPORTS_IR) --run "$(FLAT_REPORTS_RUN)" --out handoff/flat

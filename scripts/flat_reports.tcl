@@ -146,6 +146,19 @@ foreach instance $partitions {
 }
 close $descriptors
 
+# lane ready back out of the merger into each partition
+set ready [table ready.tsv {partition check slack_ps startpoint endpoint launch capture sram}]
+foreach instance $partitions {
+    foreach side {max min} label {setup hold} {
+        set found [worst $side -through [get_pins $instance/desc_ready]]
+        if {![llength $found]} { stop "no $label path into $instance/desc_ready" }
+        lassign $found row text
+        puts $ready [join [list $instance $label {*}$row] \t]
+        write_paths ready.rpt "$label merger -> $instance" [list $text]
+    }
+}
+close $ready
+
 # clock arrivals: each partition's tap, and its registers' insertion and skew
 lassign [clock_pin_latencies] registers rams others
 set clocks [table clock.tsv {level tap_pin tap_early_ps tap_late_ps tap_mean_ps registers latest_ps latest_pin mean_low_ps mean_high_ps skew_ps sram_mean_low_ps sram_mean_high_ps}]
@@ -160,7 +173,7 @@ foreach instance [concat $partitions marten_rsi] {
         set tap [tap_latency $instance]
         if {![llength $tap]} { stop "no clock arrival inside $instance/clk" }
         lassign $tap pin early late
-        set tap [list $pin [format %.1f $early] [format %.1f $late] [format %.1f [expr {($early + $late) / 2}]]]
+        set tap [list $pin [format %.2f $early] [format %.2f $late] [format %.2f [expr {($early + $late) / 2}]]]
     }
     if {![llength $own]} { stop "$instance has no register on clk" }
     set latest [lindex [lsort -real -decreasing -index 2 $own] 0]

@@ -16,6 +16,7 @@ HEADERS = {
     "endpoints.tsv": "check rank slack_ps startpoint endpoint launch capture sram",
     "hops.tsv": "boundary sender receiver bus check slack_ps startpoint endpoint launch capture sram",
     "descriptors.tsv": "partition check slack_ps startpoint endpoint launch capture sram",
+    "ready.tsv": "partition check slack_ps startpoint endpoint launch capture sram",
     "partitions.tsv": "partition check slack_ps startpoint endpoint launch capture sram",
     "clock.tsv": "level tap_pin tap_early_ps tap_late_ps tap_mean_ps registers latest_ps latest_pin mean_low_ps mean_high_ps "
     "skew_ps sram_mean_low_ps sram_mean_high_ps",
@@ -58,6 +59,7 @@ def read_session(folder, count):
     session["endpoints"] = read_table(folder, "endpoints.tsv", 2 * count)
     session["hops"] = read_table(folder, "hops.tsv", 9 * len(BUSES) * 2)
     session["descriptors"] = read_table(folder, "descriptors.tsv", 2 * len(PARTITIONS))
+    session["ready"] = read_table(folder, "ready.tsv", 2 * len(PARTITIONS))
     session["partitions"] = read_table(folder, "partitions.tsv", 2 * len(PARTITIONS))
     session["clock"] = read_table(folder, "clock.tsv", len(PARTITIONS) + 1)
     for name in ("worst_setup.rpt", "worst_hold.rpt"):
@@ -68,7 +70,7 @@ def read_session(folder, count):
             raise Fault(str(error))
         if "slack (" not in session[name]:
             raise Fault(f"{folder}/{name} holds no path")
-    for row in session["endpoints"] + session["descriptors"] + session["partitions"]:
+    for row in session["endpoints"] + session["descriptors"] + session["ready"] + session["partitions"]:
         number(row["slack_ps"], f"{folder}: {row}")
     return session
 
@@ -213,11 +215,14 @@ def hops_document(sessions, run):
     text.append("\nThe worst hold path of each hop at FF:\n\n")
     rows = []
     for boundary in range(9):
+        sender = "top" if boundary == 0 else PARTITIONS[boundary - 1]
+        receiver = "top" if boundary == 8 else PARTITIONS[boundary]
         for bus in BUSES:
             row = hop(sessions, boundary, bus, "fast", "hold")
             if row is not None:
-                rows.append([row["slack_ps"], f"``{row['startpoint']}``", f"``{row['endpoint']}``"])
-    text.append(list_table(["Hold FF", "Startpoint", "Endpoint"], rows, [10, 45, 45]))
+                rows.append([f"{sender} to {receiver}", bus, row["slack_ps"], f"``{row['startpoint']}``",
+                             f"``{row['endpoint']}``"])
+    text.append(list_table(["Hop", "Bus", "Hold FF", "Startpoint", "Endpoint"], rows, [12, 8, 8, 36, 36]))
     return "".join(text)
 
 
@@ -233,7 +238,16 @@ def descriptors_document(sessions, run):
                 row.append(slack(pick(sessions[f"{corner}-func"]["descriptors"], partition=partition, check=check)))
         rows.append(row)
     text.append(simple_table(["Partition", "Setup SS", "Hold SS", "Setup FF", "Hold FF"], rows))
-    text.append("\nEnds of the SS setup and FF hold paths:\n\n")
+    text.append("\nThe ready paths back from the merger into each partition's ``desc_ready``:\n\n")
+    rows = []
+    for partition in PARTITIONS:
+        row = [partition]
+        for corner in ("slow", "fast"):
+            for check in ("setup", "hold"):
+                row.append(slack(pick(sessions[f"{corner}-func"]["ready"], partition=partition, check=check)))
+        rows.append(row)
+    text.append(simple_table(["Partition", "Setup SS", "Hold SS", "Setup FF", "Hold FF"], rows))
+    text.append("\nEnds of the SS setup and FF hold descriptor paths:\n\n")
     rows = []
     for partition in PARTITIONS:
         for corner, check in (("slow", "setup"), ("fast", "hold")):
@@ -277,7 +291,7 @@ def taps_table(sessions):
         row = [partition]
         for corner in ("slow", "fast"):
             tap = clock_row(sessions, corner, partition)
-            row += [f"{mean(tap):.1f}", tap["tap_late_ps"]]
+            row += [f"{mean(tap):.1f}", f"{float(tap['tap_late_ps']):.1f}"]
         rows.append(row)
     spread = ["spread of the means"]
     for corner in ("slow", "fast"):
@@ -287,15 +301,17 @@ def taps_table(sessions):
     return simple_table(["Partition", "Mean SS", "Late SS", "Mean FF", "Late FF"], rows)
 
 
-def extreme(figures, latest):
-    """the placements at the worst figure and at the best, as (names, value) pairs"""
-    values = [value for name, value in figures]
+def extreme(figures, latest, digits):
+    """the names at the worst figure and at the best, each as (names, value, estimate)"""
+    values = [value for name, value, estimate in figures]
     worst = max(values) if latest else min(values)
     best = min(values) if latest else max(values)
-    def names(target):
-        found = [name for name, value in figures if abs(value - target) < 0.05]
-        return "all" if len(found) == len(figures) else ", ".join(found)
-    return (names(worst), worst), (names(best), best)
+
+    def at(target):
+        found = [(name, estimate) for name, value, estimate in figures if abs(value - target) < 0.5 * 10 ** -digits]
+        names = "all" if len(found) == len(figures) > 1 else ", ".join(name for name, estimate in found)
+        return names, target, any(estimate for name, estimate in found)
+    return at(worst), at(best)
 
 
 def placements_table(sessions, ir, power, run):
@@ -306,8 +322,8 @@ def placements_table(sessions, ir, power, run):
     rows = []
     figures = {}
 
-    def note(figure, name, value, latest=False):
-        figures.setdefault(figure, ([], latest))[0].append((name, value))
+    def note(figure, name, value, latest=False, estimate=False):
+        figures.setdefault(figure, ([], latest))[0].append((name, value, estimate))
 
     for index, partition in enumerate(PARTITIONS):
         clock = {corner: clock_row(sessions, corner, partition) for corner in ("slow", "fast")}
@@ -326,8 +342,8 @@ def placements_table(sessions, ir, power, run):
             for corner in ("slow", "fast"):
                 own = pick(sessions[f"{corner}-func"]["partitions"], partition=partition, check=check)
                 cells.append(slack(own))
-                note(f"own {check} {CORNERS[corner]}" + (" (e)" if own["sram"] == "estimate" else ""), partition,
-                     float(own["slack_ps"]))
+                note(f"own {check} {CORNERS[corner]}", partition, float(own["slack_ps"]),
+                     estimate=own["sram"] == "estimate")
             row.append(" / ".join(cells))
         for boundary in (index, index + 1):
             for bus in BUSES:
@@ -339,7 +355,8 @@ def placements_table(sessions, ir, power, run):
             for corner in ("slow", "fast"):
                 found = pick(sessions[f"{corner}-func"]["descriptors"], partition=partition, check=check)
                 values.append(slack(found))
-                note(f"descriptor {check} {CORNERS[corner]}", partition, float(found["slack_ps"]))
+                note(f"descriptor {check} {CORNERS[corner]}", partition, float(found["slack_ps"]),
+                     estimate=found["sram"] == "estimate")
             cells.append(" / ".join(values))
         row.append("\n".join(cells))
         drops = []
@@ -350,7 +367,7 @@ def placements_table(sessions, ir, power, run):
         row.append("\n".join(drops))
         rows.append(row)
 
-    # hops by the boundary they cross
+    # hops by the boundary they cross, those between partitions apart from the two ends
     for bus in BUSES:
         for check in ("setup", "hold"):
             for corner in ("slow", "fast"):
@@ -360,7 +377,9 @@ def placements_table(sessions, ir, power, run):
                         continue
                     sender = "top" if boundary == 0 else PARTITIONS[boundary - 1]
                     receiver = "top" if boundary == 8 else PARTITIONS[boundary]
-                    note(f"{bus} hop {check} {CORNERS[corner]}", f"{sender} to {receiver}", float(found["slack_ps"]))
+                    where = "between partitions" if 0 < boundary < 8 else "at the ends"
+                    note(f"{bus} hop {check} {CORNERS[corner]}, {where}", f"{sender} to {receiver}",
+                         float(found["slack_ps"]), estimate=found["sram"] == "estimate")
 
     text = [banner(run, "make flat-handoff")]
     text.append(list_table(header, rows))
@@ -377,9 +396,10 @@ def placements_table(sessions, ir, power, run):
                 "largest skew and the largest drop):\n\n")
     rows = []
     for figure, (values, latest) in figures.items():
-        (worst_names, worst), (best_names, best) = extreme(values, latest)
         digits = 3 if figure.startswith("IR") else 1
-        rows.append([figure, worst_names, f"{worst:.{digits}f}", best_names, f"{best:.{digits}f}"])
+        worst, best = extreme(values, latest, digits)
+        rows.append([figure] + [item for names, value, estimate in (worst, best)
+                                for item in (names, f"{value:.{digits}f}" + (f" {ESTIMATE}" if estimate else ""))])
     text.append(list_table(["Figure", "Worst", "Value", "Best", "Value"], rows, [20, 30, 8, 30, 8]))
     return "".join(text)
 
