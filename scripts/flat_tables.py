@@ -179,7 +179,7 @@ def endpoints_document(sessions, run, count):
     text.append(f"The {count} worst setup and the {count} worst hold endpoints of the flat design, both levels "
                 f"read together with their extracted parasitics, one timing session a corner and mode "
                 f"(scripts/flat_reports.tcl). Figures are from {run}. Slacks in ps. {ESTIMATE} marks a path "
-                "that starts or ends on an SRAM, whose timing rests on the fakeram model: an estimate.\n\n")
+                "that starts or ends on an SRAM, whose timing rests on the fakeram model and is an estimate.\n\n")
     for name in SESSIONS:
         corner, mode = name.split("-")
         for check in ("setup", "hold"):
@@ -268,7 +268,7 @@ def worst_paths_document(sessions, run):
             row = pick(sessions[name]["endpoints"], check=check, rank=1)
             text.append(f"{title}\n{'-' * len(title)}\n\n")
             if row["sram"] == "estimate":
-                text.append("This path rests on the fakeram SRAM model: an estimate.\n\n")
+                text.append("This path rests on the fakeram SRAM model and is an estimate.\n\n")
             report = sessions[name][f"worst_{check}.rpt"]
             body = [line for line in report.splitlines() if not line.startswith("==== ")]
             while body and not body[-1].strip():
