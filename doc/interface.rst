@@ -672,22 +672,36 @@ Top ``marten_rsi``
 Merger
 ~~~~~~
 
-Each port's descriptors enter a 2-entry skid buffer, so ``desc_ready`` of
-a partition is a registered level. Each lane has a round-robin arbiter
-over its four ports: after granting port *p*, it grants the next port
-after *p* in the order 0, 1, 2, 3 that has a descriptor. A lane register
-holds the granted descriptor until ``lane<j>_ready`` takes it.
-``lane<j>_data`` carries no meaning while ``lane<j>_valid`` is low. After
-reset, ports 0 and 4 have the first grant. ``desc_ready`` of every
-partition is low while the core is in reset. A
-descriptor reaches its lane register 2 cycles after it is taken from
-the partition when its port is granted at once, and at most 3 grants
-later under full contention. With the lanes always ready, a frame's
-descriptor is on its lane at most 9 cycles after its last beat. The
-order of descriptors of one port is kept. The order between ports is
-the arbiter's. When a lane is not ready, descriptors wait in the skid
-buffers and partition FIFOs, and frames that then find a partition's
-FIFO full are dropped as described above.
+Each port's descriptors enter a skid buffer of 2 entries. Its
+``desc_ready`` is a registered level, high in a cycle exactly when the
+skid buffer holds at most one descriptor at the start of that cycle, and
+low while the core is in reset. A descriptor taken from the partition in
+cycle *t* is in the skid buffer from cycle *t* + 1, behind any older one.
+
+Each lane has an output stage of two entries, the lane register, which
+drives ``lane<j>_valid`` and ``lane<j>_data``, and a spare behind it, and
+a round-robin arbiter over its four ports. In every cycle in which the
+spare is empty and a port of the lane has a descriptor in its skid
+buffer, the arbiter grants one such port and takes its oldest
+descriptor. After granting port *p*, it grants the next port after *p*
+in the order 0, 1, 2, 3 that has one. After reset, ports 0 and 4 have
+the first grant. In a cycle in which the lane register is empty or
+``lane<j>_ready`` is high, the lane register loads the spare if the spare
+is full, and otherwise the descriptor granted in that cycle, if any, and
+the spare is then empty. In any other cycle a granted descriptor goes to
+the spare. ``lane<j>_data`` carries no meaning while ``lane<j>_valid`` is
+low.
+
+A descriptor therefore reaches its lane register 2 cycles after it is
+taken from the partition when its port is granted at once, and at most 3
+grants later under full contention. With the lanes always ready, a
+frame's descriptor is on its lane at most 9 cycles after its last beat.
+The order of descriptors of one port is kept. The order between ports is
+the arbiter's. When a lane is not ready, descriptors wait in the output
+stage, the skid buffers and the partition FIFOs, up to 4 of a port in
+its FIFO and 2 in its skid buffer, and 2 of the lane's four ports in the
+output stage. Frames that then find their partition's FIFO full are
+dropped as described in `Descriptor`_.
 
 APB
 ~~~

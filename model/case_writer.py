@@ -209,8 +209,8 @@ class Case:
 
     # lanes and time
 
-    def lanes(self, lane, mode, tolerant):
-        self.emit("L", lane, mode, int(tolerant))
+    def lanes(self, lane, mode):
+        self.emit("L", lane, mode)
 
     def zero_drops(self, port):
         self.emit("Z", port)

@@ -1417,39 +1417,39 @@ def drops_aborts(case):
     case.wait_apb()
 
     # a stalled lane fills the partition fifo, skid buffer and lane register
-    case.lanes(0, 1, True)
+    case.lanes(0, 1)
     streams = port_streams[1]
     for count in range(14):
         case.frame(1, 6, streams.makers[count % 5](), 64 + count)
     case.wait(case.busy_until[1] - case.now + 30)
-    case.lanes(0, 0, True)
+    case.lanes(0, 0)
     case.drain()
-    case.emit("KD", 1, 14 - 8, 14 - 7)
+    case.emit("KD", 1, 14 - 8, 14 - 8)
     case.events(1, drops_tracked=True)
     case.wait_apb()
 
-    # random backpressure on both lanes, all ports
+    # random backpressure on both lanes, all ports; the bench predicts every drop, and some frames
+    # must resolve at a full fifo in a cycle in which it offers one to a skid buffer with room
     for mode in (2, 3):
-        case.lanes(0, mode, True)
-        case.lanes(1, mode, True)
+        case.lanes(0, mode)
+        case.lanes(1, mode)
         end = traffic(case, port_streams, 120, error_rate=0.03, together=(mode == 2))
         case.wait(end - case.now + 20)
-        case.lanes(0, 0, True)
-        case.lanes(1, 0, True)
+        case.lanes(0, 0)
+        case.lanes(1, 0)
         case.drain()
-        for port in range(8):
-            case.events(port, drops_tracked=True)
-        case.wait_apb()
-    case.lanes(0, 0, False)
-    case.lanes(1, 0, False)
+    case.emit("KF", 20)
+    for port in range(8):
+        case.events(port, drops_tracked=True)
+    case.wait_apb()
 
     # periodic stalls that queue descriptors in every port without filling a fifo
-    case.lanes(0, 4, False)
-    case.lanes(1, 4, False)
+    case.lanes(0, 4)
+    case.lanes(1, 4)
     end = traffic(case, port_streams, 50, spacing=40, together=False)
     case.wait(end - case.now + 30)
-    case.lanes(0, 0, False)
-    case.lanes(1, 0, False)
+    case.lanes(0, 0)
+    case.lanes(1, 0)
     case.drain()
 
     # aborts, starts too early, stray beats and errors

@@ -120,6 +120,7 @@ module marten_rsi_tb;
   } apb_op_t;
 
   frame_t frames [8][$];
+  expect_t resolving [8][$];
   expect_t expected [8][$];
   update_t updates [$];
   apb_op_t apb_queue [$];
@@ -140,17 +141,24 @@ module marten_rsi_tb;
   int reset_generation_at_start [8];
   bit measured_frame [8];
   int lane_mode [2];
-  bit lane_tolerant [2];
   longint lane_not_ready [2];
   bit [1:0] last_valid;
   bit [1:0] last_ready;
   bit [127:0] last_data [2];
   longint first_valid [2];
-  longint grant_bound [2];
   int drops [8];
-  int last_grant [2];
-  int order_checks;
-  bit [1:0] grant_known;
+  int full_takes [8];
+
+  // descriptor fifos, skid buffers and lane output stages, as the interface manual gives them
+  bit [125:0] fifo_held [8][4];
+  int fifo_count [8];
+  bit [125:0] skid_held [8][2];
+  int skid_count [8];
+  bit [1:0] lane_full;
+  bit [127:0] lane_held [2];
+  bit [1:0] spare_full;
+  bit [127:0] spare_held [2];
+  int lane_last [2];
   bit measuring;
   longint measure_first [8];
   longint measure_last [8];
@@ -163,7 +171,6 @@ module marten_rsi_tb;
   longint apb_assert_at;
   longint apb_release_at;
   int reset_generation;
-  longint last_lane_activity;
   longint watchdog_cycles;
 
   // apb state
@@ -227,53 +234,19 @@ module marten_rsi_tb;
 
   task automatic receive(input int lane, input bit [127:0] data);
     int port;
-    int skipped;
     int latency;
     expect_t head;
     port = 4 * lane + int'(data[127:126]);
-    skipped = 0;
-
-    // round robin: a port passed over must have had nothing waiting when the beat could
-    // first have been granted; the oldest descriptor of a port has surely reached its skid
-    // buffer 10 cycles after its frame's last beat
-    if (!lane_tolerant[lane] && grant_known[lane]) begin
-      for (int other = 4 * lane; other < 4 * lane + 4; other++)
-        if (other != port && expected[other].size() > 0 && expected[other][0].last + 10 < grant_bound[lane]) begin
-          order_checks++;
-          break;
-        end
-      for (int step = 1; step < 4; step++) begin
-        int other;
-        other = 4 * lane + (last_grant[lane] + step) % 4;
-        if (other == port)
-          break;
-        if (expected[other].size() > 0 && expected[other][0].last + 10 < grant_bound[lane]) begin
-          fail($sformatf("lane %0d granted port %0d after port %0d while port %0d waited",
-                         lane, port, 4 * lane + last_grant[lane], other));
-          return;
-        end
-      end
+    if (expected[port].size() == 0) begin
+      fail($sformatf("unexpected descriptor on lane %0d port %0d: %s", lane, port, describe(data[125:0])));
+      return;
     end
-    last_grant[lane] = port % 4;
-    grant_known[lane] = 1'b1;
-    forever begin
-      if (expected[port].size() == 0) begin
-        fail($sformatf("unexpected descriptor on lane %0d port %0d: %s", lane, port, describe(data[125:0])));
-        return;
-      end
-      head = expected[port][0];
-      if (head.descriptor == data[125:0])
-        break;
-      if (!lane_tolerant[lane]) begin
-        fail($sformatf("descriptor mismatch on port %0d\n  got      %s\n  expected %s", port,
-                       describe(data[125:0]), describe(head.descriptor)));
-        return;
-      end
-      void'(expected[port].pop_front());
-      skipped++;
+    head = expected[port].pop_front();
+    if (head.descriptor != data[125:0]) begin
+      fail($sformatf("descriptor mismatch on port %0d\n  got      %s\n  expected %s", port,
+                     describe(data[125:0]), describe(head.descriptor)));
+      return;
     end
-    void'(expected[port].pop_front());
-    drops[port] += skipped;
     latency = int'(first_valid[lane] - head.last);
     if (lane_mode[lane] == 0 && lane_not_ready[lane] + 64 < head.last && head.last > core_release_at + 300) begin
       if (latency > 9)
@@ -284,23 +257,93 @@ module marten_rsi_tb;
     end
     if (head.measured)
       measure_received[port]++;
-    last_lane_activity = cycle;
+  endtask
+
+  task automatic clear_model();
+    for (int port = 0; port < 8; port++) begin
+      fifo_count[port] = 0;
+      skid_count[port] = 0;
+    end
+    lane_full = 2'b00;
+    spare_full = 2'b00;
+    lane_last = '{3, 3};
   endtask
 
   task automatic purge_after_reset();
     for (int port = 0; port < 8; port++) begin
-      foreach (expected[port][index])
-        if (expected[port][index].last < core_assert_at - 12)
-          fail($sformatf("descriptor of port %0d lost before the core reset: %s", port,
-                         describe(expected[port][index].descriptor)));
+      resolving[port].delete();
       expected[port].delete();
       drops[port] = 0;
       time_steps[port] = 1;
     end
-    grant_known = 2'b00;
+    clear_model();
     updates.delete();
     served.delete();
     cleared.delete();
+  endtask
+
+  // Steps the model through the cycle that just ended, after its lane pins were checked. A port's
+  // FIFO offers while it holds a descriptor, and its skid buffer takes it while it holds at most
+  // one. A frame resolves 3 cycles after its last beat, and is dropped when it finds 4 descriptors
+  // held and none taken in that cycle.
+  task automatic step_model();
+    bit [7:0] take;
+    for (int port = 0; port < 8; port++)
+      take[port] = fifo_count[port] > 0 && skid_count[port] < 2;
+
+    // round robin from the port after the last grant, while the spare is empty
+    for (int lane = 0; lane < 2; lane++) begin
+      bit incoming;
+      bit [127:0] granted;
+      incoming = 1'b0;
+      granted = '0;
+      for (int step = 1; step <= 4 && !spare_full[lane] && !incoming; step++) begin
+        int port;
+        port = 4 * lane + (lane_last[lane] + step) % 4;
+        if (skid_count[port] > 0) begin
+          incoming = 1'b1;
+          granted = {2'(port % 4), skid_held[port][0]};
+          skid_held[port][0] = skid_held[port][1];
+          skid_count[port]--;
+          lane_last[lane] = port % 4;
+        end
+      end
+      if (!lane_full[lane] || lane_ready[lane]) begin
+        lane_full[lane] = spare_full[lane] || incoming;
+        lane_held[lane] = spare_full[lane] ? spare_held[lane] : granted;
+        spare_full[lane] = 1'b0;
+      end else if (incoming) begin
+        spare_full[lane] = 1'b1;
+        spare_held[lane] = granted;
+      end
+    end
+
+    for (int port = 0; port < 8; port++) begin
+      int held;
+      expect_t entry;
+      held = fifo_count[port];
+      if (take[port]) begin
+        skid_held[port][skid_count[port]] = fifo_held[port][0];
+        skid_count[port]++;
+        for (int index = 0; index < 3; index++)
+          fifo_held[port][index] = fifo_held[port][index + 1];
+        fifo_count[port]--;
+      end
+      if (resolving[port].size() == 0 || resolving[port][0].last + 3 > cycle)
+        continue;
+      entry = resolving[port].pop_front();
+      if (entry.last + 3 < cycle)
+        fail($sformatf("bench: frame of port %0d missed its resolve", port));
+      if (held == 4 && !take[port]) begin
+        drops[port]++;
+        continue;
+      end
+      if (held == 4)
+        full_takes[port]++;
+      fifo_held[port][fifo_count[port]] = entry.descriptor;
+      fifo_count[port]++;
+      expected[port].push_back(entry);
+    end
   endtask
 
   // lane monitor, for the cycle that just ended
@@ -315,19 +358,20 @@ module marten_rsi_tb;
       end
       if (cycle >= core_assert_at + 10 && cycle < core_release_at && lane_valid[lane])
         fail($sformatf("lane %0d valid while the core is in reset", lane));
+      if (lane_valid[lane] != lane_full[lane] || (lane_full[lane] && lane_data[lane] != lane_held[lane])) begin
+        if (lane_full[lane])
+          fail($sformatf("lane %0d valid %0d, expected port %0d: %s", lane, lane_valid[lane],
+                         4 * lane + int'(lane_held[lane][127:126]), describe(lane_held[lane][125:0])));
+        else
+          fail($sformatf("lane %0d valid with port %0d: %s, expected no descriptor", lane,
+                         4 * lane + int'(lane_data[lane][127:126]), describe(lane_data[lane][125:0])));
+      end
       if (last_valid[lane] && !last_ready[lane]) begin
         if (!lane_valid[lane])
           fail($sformatf("lane %0d dropped valid before ready", lane));
         if (lane_data[lane] != last_data[lane])
           fail($sformatf("lane %0d data changed while waiting for ready", lane));
       end else if (lane_valid[lane]) begin
-        // The merger holds at most one beat behind the one on the lane, and takes it only
-        // while that one waits for ready: a beat that follows a beat which waited may have
-        // been granted from the first cycle of the one before.
-        if (last_valid[lane] && last_ready[lane] && first_valid[lane] < cycle - 1)
-          grant_bound[lane] = first_valid[lane];
-        else
-          grant_bound[lane] = cycle;
         first_valid[lane] = cycle;
       end
       if (lane_valid[lane] && lane_ready[lane])
@@ -336,6 +380,7 @@ module marten_rsi_tb;
       last_ready[lane] = lane_ready[lane];
       last_data[lane] = lane_data[lane];
     end
+    step_model();
   endtask
 
   // mac drivers, for the cycle about to start
@@ -345,7 +390,6 @@ module marten_rsi_tb;
     expect_t entry;
     update_t update;
     frame = current[port];
-    last_lane_activity = cycle;
     if (trace)
       $display("frame port %0d last beat %0d descriptor %0d stream %0d length %0d", port, cycle,
                frame.has_descriptor, frame.descriptor_high[8:0], frame.descriptor_high[25:12]);
@@ -354,7 +398,7 @@ module marten_rsi_tb;
     entry.descriptor = {frame.descriptor_high, stamp[port]};
     entry.last = cycle;
     entry.measured = measured_frame[port];
-    expected[port].push_back(entry);
+    resolving[port].push_back(entry);
     if (frame.descriptor_high[26] && !frame.descriptor_high[29]) begin
       update.port = port;
       update.stream = int'(frame.descriptor_high[8:0]);
@@ -741,30 +785,20 @@ module marten_rsi_tb;
 
   function automatic bit frames_pending();
     for (int port = 0; port < 8; port++)
-      if (active[port] || frames[port].size() > 0 || expected[port].size() > 0)
+      if (active[port] || frames[port].size() > 0 || resolving[port].size() > 0 || expected[port].size() > 0)
         return 1'b1;
     return 1'b0;
   endfunction
 
   task automatic wait_drained();
     longint limit;
-    limit = cycle + 100000;
-    last_lane_activity = cycle;
-    while (frames_pending()) begin
+    limit = cycle + 20000;
+    while (frames_pending() && cycle <= limit)
       @(posedge clk);
-      if (cycle > last_lane_activity + 300) begin
-        for (int port = 0; port < 8; port++) begin
-          if (active[port] || frames[port].size() > 0 || expected[port].size() == 0)
-            continue;
-          if (!lane_tolerant[port / 4] || lane_mode[port / 4] != 0)
-            fail($sformatf("descriptor missing on port %0d: %s", port, describe(expected[port][0].descriptor)));
-          drops[port] += expected[port].size();
-          expected[port].delete();
-        end
-      end
-      if (cycle > limit)
-        fail("frames never drained");
-    end
+    if (cycle > limit)
+      fail($sformatf("frames never drained: %0d descriptors on lane 0 and %0d on lane 1 still expected",
+                     expected[0].size() + expected[1].size() + expected[2].size() + expected[3].size(),
+                     expected[4].size() + expected[5].size() + expected[6].size() + expected[7].size()));
   endtask
 
   task automatic reset_pulse(input string kind, input longint delay, input longint length);
@@ -825,7 +859,6 @@ module marten_rsi_tb;
     apb_op_t op;
     int first;
     int second;
-    int third;
     longint delay;
     longint length;
     forever begin
@@ -864,9 +897,8 @@ module marten_rsi_tb;
         "WA": wait_apb();
         "WD": wait_drained();
         "L": begin
-          void'($sscanf(line, "%s %d %d %d", command, first, second, third));
+          void'($sscanf(line, "%s %d %d", command, first, second));
           lane_mode[first] = second;
-          lane_tolerant[first] = third[0];
         end
         "M": begin
           void'($sscanf(line, "%s %d", command, first));
@@ -891,6 +923,14 @@ module marten_rsi_tb;
             return;
           end
           $display("port %0d: %0d descriptors dropped at a full FIFO", port, drops[port]);
+        end
+        "KF": begin
+          void'($sscanf(line, "%s %d", command, first));
+          if (full_takes.sum() < first) begin
+            fail($sformatf("%0d frames resolved at a full FIFO while it offered one, at least %0d expected",
+                           full_takes.sum(), first));
+            return;
+          end
         end
         "AW", "AR", "AQ", "AE", "AP", "AC", "AX", "AY", "AD", "Z": begin
           op.kind = command;
@@ -961,7 +1001,6 @@ module marten_rsi_tb;
       time_steps[port] = 1;
     active = 0;
     lane_mode = '{0, 0};
-    lane_tolerant = '{0, 0};
     lane_not_ready = '{-1000, -1000};
     last_valid = 0;
     last_ready = 0;
@@ -973,14 +1012,10 @@ module marten_rsi_tb;
       measure_last[port] = 0;
     end
     first_valid = '{0, 0};
-    grant_bound = '{0, 0};
-    last_grant = '{0, 0};
-    grant_known = 2'b00;
-    order_checks = 0;
+    clear_model();
     apb_busy = 1'b0;
     apb_at_falling_edge = 1'b0;
     flexible_ok = 1'b0;
-    last_lane_activity = 0;
     max_latency = 0;
     latency_samples = 0;
     reset_generation = 0;
@@ -992,8 +1027,10 @@ module marten_rsi_tb;
     presetn = 1'b0;
     apb_sel = 1'b0;
     apb_enable = 1'b0;
-    foreach (drops[port])
+    foreach (drops[port]) begin
       drops[port] = 0;
+      full_takes[port] = 0;
+    end
     mac_valid = 0;
     lane_ready = 0;
 
@@ -1001,8 +1038,8 @@ module marten_rsi_tb;
     run_case();
     if (!failed) begin
       print_figures();
-      $display("%0d clk cycles, %0d latency samples, largest latency %0d, %0d arbiter order checks", cycle,
-               latency_samples, max_latency, order_checks);
+      $display("%0d clk cycles, %0d latency samples, largest latency %0d, %0d frames resolved at a full FIFO while it offered one",
+               cycle, latency_samples, max_latency, full_takes.sum());
       $display("BENCH PASS");
       $finish;
     end
