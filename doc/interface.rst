@@ -574,11 +574,26 @@ A destination table entry in ``TABLE_DATA`` is [47:0] DMAC (first byte
 in [47:40]), [59:48] VID, [71:60] tag and [127] valid. Other bits read
 as 0.
 
-A probe sees a table write if the write reaches the SRAM or stash before
-the probe reads it. A frame's three probes read at different cycles, so
-a write that lands between them can be seen by some probes of the frame
-and not by others. Each probe's outcome is then that of the table as it
-stood at its read.
+Each key of a frame reads the stream table in a cycle of its own. With
+the frame's start beat at the pins in cycle *s* and its beat 2 in cycle
+*b*, the null key reads in cycle *s* + 2, the source key in *s* + 3 and
+the IP key in *b* + 2, which is *s* + 4 unless idle cycles come before
+beat 2. A table write lands at the end of one cycle, and a key that reads
+in a later cycle sees it. A stash write lands in the cycle in which the
+command reaches the table, whatever the keys read. A way write lands in
+the first cycle from then on in which no key reads the table, so it never
+falls between the null and source reads of a frame, nor between its
+source and IP reads unless idle cycles delay beat 2. Every write lands
+after the APB transfer of ``TABLE_CMD`` starts and before it completes.
+
+Each key's outcome is that of the table as it stood at its read, and the
+frame resolves from these outcomes as usual. A frame whose reads straddle
+a write can therefore take the old entry of one key and the new entry of
+another, or neither. For example, a stash slot that held an IP-key entry
+and is rewritten with a null-key entry between the frame's null and IP
+reads is missed by both keys. A host that moves a key's stream to an
+entry of another key type writes the new entry into a free slot first and
+empties the old one afterwards, so that every frame finds one of them.
 
 Counter operations
 ^^^^^^^^^^^^^^^^^^

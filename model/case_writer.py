@@ -4,9 +4,10 @@ Times in a case are clk cycles from the testbench interpreter's own position,
 so a case never depends on how long a host access takes in the design.
 """
 
+import copy
 import random
 
-from rsi_model import (Port, TOP_ID, STATUS, TABLE_CMD, TABLE_DATA0, COUNTER_CMD, FRAMES_OUT,
+from rsi_model import (Port, KEY_NULL, KEY_SOURCE, KEY_IP, probe_cycles, TOP_ID, STATUS, TABLE_CMD, TABLE_DATA0, COUNTER_CMD, FRAMES_OUT,
                        FIFO_DROPS, EVENT_REGISTERS, TOP_STATUS, SCRATCH, RESET_EVENTS, read_mask,
                        entry_word, hash0, hash1, dest_word, TARGET_WAY0, TARGET_WAY1, TARGET_DEST)
 
@@ -25,6 +26,7 @@ INIT_MARGIN = 12
 CORE_RESET_MIN = 64
 APB_RESET_MIN = 36
 SYNC_GAP = 100000
+RACE_OPEN = 1000000
 
 
 class FrameBytes:
@@ -139,9 +141,10 @@ class Case:
         return False
 
     def frame(self, port, at, header, length, error_beat=0, gaps=None, sop=True, eop=True,
-              last_bytes=None, nbeats=None, absolute=None):
+              last_bytes=None, nbeats=None, absolute=None, race=None):
         """Schedules a frame at cycles after the port's last beat (or now), or at an absolute
-        time; returns the descriptor high bits or None."""
+        time; returns the descriptor high bits or None.  race is (old port, write number, way
+        write) for a frame whose probes may straddle that table write."""
         if absolute is None:
             self.order()
         assert not self.time_unknown
@@ -195,11 +198,58 @@ class Case:
             gap_word |= gap << (4 * position)
         flags = int(sop) | (int(eop) << 1)
         header_hex = "".join("%02x" % byte for byte in header.data)
-        self.emit("F", port, at, nbeats, last_bytes, flags, error_beat, "%x" % gap_word, header_hex,
-                  0 if outcome is None else 1, "%x" % (outcome or 0))
+        if race is not None:
+            assert outcome is not None
+            old, write, way = race
+            tokens = []
+            for low, high, descriptor, mixed in self.race_outcomes(model, old, way, header, length,
+                                                                    error_beat != 0, gaps, outcome):
+                tokens += [low, high, "%x" % descriptor, int(mixed)]
+            count = len(tokens) // 4
+            tokens += [0] * (16 - len(tokens))
+            self.emit("FR", port, at, nbeats, last_bytes, flags, error_beat, "%x" % gap_word, header_hex,
+                      write, count, *tokens)
+        else:
+            self.emit("F", port, at, nbeats, last_bytes, flags, error_beat, "%x" % gap_word, header_hex,
+                      0 if outcome is None else 1, "%x" % (outcome or 0))
         if outcome is not None:
             self.descriptors += 1
         return outcome
+
+    def race_outcomes(self, new, old, way, header, length, error, gaps, outcome):
+        """The outcomes of a frame whose probes read in the cycles of probe_cycles, for a table
+        write that lands at the end of cycle c from the start beat: a probe reads the new table
+        when it reads after c.  A way write never lands in a probe's cycle.  Returns the
+        outcomes, each with the range of c that gives it and whether that range lies strictly
+        between the frame's first and last probe."""
+        cycles = probe_cycles(gaps)
+        order = [KEY_NULL, KEY_SOURCE] + ([KEY_IP] if (outcome >> 61) & 1 else [])
+        reads = [cycles[key_type] for key_type in order]
+        merged = []
+        for seen_old in range(len(order) + 1):
+            low = reads[seen_old - 1] + int(way) if seen_old else -RACE_OPEN
+            high = reads[seen_old] - 1 if seen_old < len(order) else RACE_OPEN
+            if low > high:
+                continue
+            views = {key_type: old if index < seen_old else new for index, key_type in enumerate(order)}
+            descriptor = copy.deepcopy(new).frame(header.data, length, error, views)[0]
+            mixed = 0 < seen_old < len(order)
+            if merged and merged[-1][2] == descriptor:
+                merged[-1] = (merged[-1][0], high, descriptor, merged[-1][3] and mixed)
+            else:
+                merged.append((low, high, descriptor, mixed))
+        assert len({item[2] for item in merged}) == len(merged), merged
+        return merged
+
+    def race_command(self, port, target, index, write):
+        """A table write of TABLE_DATA into target and index, which frames race; the bench bounds
+        the cycle in which it lands by its transfer and by the frames' outcomes."""
+        old = copy.deepcopy(self.ports[port])
+        value = (1 << 12) | (target << 8) | index
+        assert self.ports[port].write(TABLE_CMD, value) == 0
+        self.ordered = True
+        self.emit("AT", port, "%x" % value, write)
+        return old
 
     def junk(self, port, at, nbeats):
         """Beats with valid high and no start beat, outside any frame."""

@@ -5,7 +5,7 @@ import copy
 import os
 import sys
 
-from rsi_model import (STASH_ENTRIES, KEY_NULL, KEY_SOURCE, KEY_IP, CONTROL, TIME_STEP, TABLE_CMD, TABLE_DATA0,
+from rsi_model import (STASH_ENTRIES, KEY_NULL, KEY_SOURCE, KEY_IP, MISSES, CONTROL, TIME_STEP, TABLE_CMD, TABLE_DATA0,
                        COUNTER_CMD, ECC_INJECT, FRAMES_OUT, ECC_CORRECTED, ECC_UNCORRECTABLE, ID, STATUS, TOP_STATUS,
                        SCRATCH, RESET_EVENTS, TARGET_WAY0, TARGET_WAY1, TARGET_STASH, TARGET_DEST, null_key,
                        source_key, ip_key, hash0, hash1, entry_word, hsiao_decode)
@@ -901,6 +901,8 @@ def tables(case):
     case.frame(port, 6, FrameBytes(0x02EE00000001, 0x02EE00000002, [], 0x88F7, None, rng), 64)
     case.drain()
 
+    race_sweep(case, port)
+
     # timestamps with another step per port
     for other in range(8):
         case.apb_write(other, TIME_STEP, 3)
@@ -960,6 +962,63 @@ def tables(case):
         case.time_step(other, 3)
     injection_sweep(case, 1)
     finish(case, {port: streams})
+
+
+def race_sweep(case, port):
+    """Table writes that land among the probes of a run of frames of one flow.  A stash slot turns
+    between a source, a null and an ip entry, so that a write after the null probe can leave a frame
+    with neither entry.  Then one way index turns between the ip and the source entry, under frames
+    with idle cycles before beat 2, the only frames whose probes leave a way free between them.  The
+    frames carry the mac error flag, so that no outcome is counted."""
+    rng = case.rng
+    model = case.ports[port]
+    while True:
+        dmac = (rng.getrandbits(46) << 2) | 2
+        smac = (rng.getrandbits(46) << 2) | 2
+        vid = rng.randrange(1, 4096)
+        tag = rng.getrandbits(12)
+        address = (rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(16), rng.getrandbits(16),
+                   rng.randrange(64))
+        keys = {KEY_NULL: null_key(dmac, vid), KEY_SOURCE: source_key(smac, vid), KEY_IP: ip_key(*address, tag)}
+        index = hash0(KEY_IP, keys[KEY_IP])
+        if hash0(KEY_SOURCE, keys[KEY_SOURCE]) == index and model.way[0][index] == 0:
+            break
+    entries = {key_type: entry_word(key_type, rng.randrange(1, 512), rng.randrange(8), key)
+               for key_type, key in keys.items()}
+    case.destination(port, 0, dmac, vid, tag)
+
+    def header():
+        ip = {"source": address[0], "destination": address[1], "source_port": address[2],
+              "destination_port": address[3], "dscp": address[4], "flags_offset": 0}
+        return FrameBytes(dmac, smac, [(0x8100, rng.randrange(8), vid)], 0x0800, ip, rng)
+
+    write = 0
+    stash_turns = [KEY_SOURCE, KEY_NULL, KEY_IP, KEY_NULL, KEY_IP, KEY_NULL, KEY_IP, KEY_SOURCE, KEY_NULL, KEY_IP,
+                   KEY_SOURCE]
+    for target, index, turns in ((TARGET_STASH, 0, stash_turns), (TARGET_WAY0, index, [KEY_IP] + [KEY_SOURCE, KEY_IP] * 3)):
+        way = target != TARGET_STASH
+        case.table_write(port, target, index, entries[turns[0]], changed_only=True)
+        for key_type in turns[1:]:
+            for position in range(4):
+                value = (entries[key_type] >> (32 * position)) & 0xFFFFFFFF
+                if model.table_data[position] != value:
+                    case.apb_write(port, TABLE_DATA0 + position, value)
+            case.wait_apb()
+            old = case.race_command(port, target, index, write)
+            time = case.now + 2
+            while time < case.now + 160:
+                gaps = rng.choice([[1, 2], [3, 0], [0, 2], [2, 1]] if way else [[0, 0], [1, 0], [0, 3], [2, 1]])
+                case.frame(port, 0, header(), 64, error_beat=rng.randrange(1, 5), gaps=gaps, absolute=time,
+                           race=(old, write, way))
+                time = max(time + 6, case.busy_until[port]) + rng.randrange(2)
+            case.quiet()
+            write += 1
+        case.table_write(port, target, index, 0, changed_only=True)
+    case.destination(port, 0, dmac, vid, tag, valid=0, changed_only=True)
+
+    # the outcomes of the race frames decide the miss count, which is cleared unread
+    case.apb_write(port, MISSES, 0)
+    case.wait_apb()
 
 
 def ecc(case):

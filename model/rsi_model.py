@@ -229,8 +229,10 @@ class Port:
                 return (word >> 60) & 0xFFF
         return None
 
-    def frame(self, header, length, error):
-        """One frame that ends normally.  Returns (descriptor high bits, counted) or None for a runt."""
+    def frame(self, header, length, error, views=None):
+        """One frame that ends normally.  Returns (descriptor high bits, counted) or None for a runt.
+        views maps a key type to the port whose stream table that key's probe reads, for a frame
+        whose probes straddle a table write."""
         length = min(length, MAX_LENGTH)
         if length < MIN_FRAME:
             self.events["runt_drops"] += 1
@@ -248,7 +250,7 @@ class Port:
         keys.append((KEY_SOURCE, source_key(fields["smac"], fields["vid"])))
         match = None
         for key_type, key in keys:
-            match = self.probe(key_type, key)
+            match = (views or {}).get(key_type, self).probe(key_type, key)
             if match is not None:
                 break
         if match is None:
@@ -381,6 +383,12 @@ class Port:
         if register in EVENT_REGISTERS:
             return self.events[EVENT_REGISTERS[register]] & 0xFFFFFFFF, 0
         return 0, 1
+
+
+def probe_cycles(gaps):
+    """Cycles after the start beat in which the null, source and ip keys read the stream table,
+    for a frame with gaps[i] idle cycles after beat i."""
+    return {KEY_NULL: 2, KEY_SOURCE: 3, KEY_IP: 4 + sum(gaps[:2])}
 
 
 # masks of the defined bits of each register, for reads

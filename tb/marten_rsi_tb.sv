@@ -88,13 +88,27 @@ module marten_rsi_tb;
     bit [383:0] header;
     bit has_descriptor;
     bit [61:0] descriptor_high;
+    int race;
   } frame_t;
 
   typedef struct {
     bit [125:0] descriptor;
     longint last;
     bit measured;
+    int race;
   } expect_t;
+
+  // a frame whose probes may straddle a table write, with each outcome and the range of cycles,
+  // from its start beat, at whose end the write must land for the frame to see that outcome
+  typedef struct {
+    int write;
+    int count;
+    longint start;
+    longint low [4];
+    longint high [4];
+    bit [61:0] outcome [4];
+    bit mixed [4];
+  } race_t;
 
   typedef struct {
     int port;
@@ -123,6 +137,10 @@ module marten_rsi_tb;
   expect_t resolving [8][$];
   expect_t expected [8][$];
   update_t updates [$];
+  race_t races [$];
+  longint landing_low [int];
+  longint landing_high [int];
+  int race_mixed;
   apb_op_t apb_queue [$];
   int served [int];
   int cleared [int];
@@ -158,6 +176,10 @@ module marten_rsi_tb;
   bit [127:0] lane_held [2];
   bit [1:0] spare_full;
   bit [127:0] spare_held [2];
+  int fifo_race [8][4];
+  int skid_race [8][2];
+  int lane_race [2];
+  int spare_race [2];
   int lane_last [2];
   bit measuring;
   longint measure_first [8];
@@ -242,7 +264,9 @@ module marten_rsi_tb;
       return;
     end
     head = expected[port].pop_front();
-    if (head.descriptor != data[125:0]) begin
+    if (head.race >= 0)
+      race_outcome(head, data[125:0]);
+    else if (head.descriptor != data[125:0]) begin
       fail($sformatf("descriptor mismatch on port %0d\n  got      %s\n  expected %s", port,
                      describe(data[125:0]), describe(head.descriptor)));
       return;
@@ -257,6 +281,41 @@ module marten_rsi_tb;
     end
     if (head.measured)
       measure_received[port]++;
+  endtask
+
+  // the cycle in which a table write lands, narrowed by its transfer and by each race frame
+  task automatic narrow_landing(input int write, input longint low, input longint high, input string what);
+    if (!landing_low.exists(write)) begin
+      landing_low[write] = low;
+      landing_high[write] = high;
+    end else begin
+      if (low > landing_low[write])
+        landing_low[write] = low;
+      if (high < landing_high[write])
+        landing_high[write] = high;
+    end
+    if (landing_low[write] > landing_high[write])
+      fail($sformatf("table write %0d: %s leaves no cycle for the write to land in", write, what));
+  endtask
+
+  task automatic race_outcome(input expect_t head, input bit [125:0] data);
+    race_t race;
+    race = races[head.race];
+    if (data[63:0] != head.descriptor[63:0]) begin
+      fail($sformatf("descriptor of a race frame out of order\n  got      %s\n  expected time %0d",
+                     describe(data), head.descriptor[63:0]));
+      return;
+    end
+    for (int index = 0; index < race.count; index++)
+      if (data[125:64] == race.outcome[index]) begin
+        if (race.mixed[index])
+          race_mixed++;
+        narrow_landing(race.write, race.start + race.low[index], race.start + race.high[index],
+                       $sformatf("the frame of cycle %0d (%s)", race.start, describe(data)));
+        return;
+      end
+    fail($sformatf("frame of cycle %0d racing table write %0d: %s is none of its outcomes", race.start, race.write,
+                   describe(data)));
   endtask
 
   task automatic clear_model();
@@ -295,15 +354,19 @@ module marten_rsi_tb;
     for (int lane = 0; lane < 2; lane++) begin
       bit incoming;
       bit [127:0] granted;
+      int granted_race;
       incoming = 1'b0;
       granted = '0;
+      granted_race = -1;
       for (int step = 1; step <= 4 && !spare_full[lane] && !incoming; step++) begin
         int port;
         port = 4 * lane + (lane_last[lane] + step) % 4;
         if (skid_count[port] > 0) begin
           incoming = 1'b1;
           granted = {2'(port % 4), skid_held[port][0]};
+          granted_race = skid_race[port][0];
           skid_held[port][0] = skid_held[port][1];
+          skid_race[port][0] = skid_race[port][1];
           skid_count[port]--;
           lane_last[lane] = port % 4;
         end
@@ -311,10 +374,12 @@ module marten_rsi_tb;
       if (!lane_full[lane] || lane_ready[lane]) begin
         lane_full[lane] = spare_full[lane] || incoming;
         lane_held[lane] = spare_full[lane] ? spare_held[lane] : granted;
+        lane_race[lane] = spare_full[lane] ? spare_race[lane] : granted_race;
         spare_full[lane] = 1'b0;
       end else if (incoming) begin
         spare_full[lane] = 1'b1;
         spare_held[lane] = granted;
+        spare_race[lane] = granted_race;
       end
     end
 
@@ -324,9 +389,12 @@ module marten_rsi_tb;
       held = fifo_count[port];
       if (take[port]) begin
         skid_held[port][skid_count[port]] = fifo_held[port][0];
+        skid_race[port][skid_count[port]] = fifo_race[port][0];
         skid_count[port]++;
-        for (int index = 0; index < 3; index++)
+        for (int index = 0; index < 3; index++) begin
           fifo_held[port][index] = fifo_held[port][index + 1];
+          fifo_race[port][index] = fifo_race[port][index + 1];
+        end
         fifo_count[port]--;
       end
       if (resolving[port].size() == 0 || resolving[port][0].last + 3 > cycle)
@@ -341,6 +409,7 @@ module marten_rsi_tb;
       if (held == 4)
         full_takes[port]++;
       fifo_held[port][fifo_count[port]] = entry.descriptor;
+      fifo_race[port][fifo_count[port]] = entry.race;
       fifo_count[port]++;
       expected[port].push_back(entry);
     end
@@ -358,7 +427,9 @@ module marten_rsi_tb;
       end
       if (cycle >= core_assert_at + 10 && cycle < core_release_at && lane_valid[lane])
         fail($sformatf("lane %0d valid while the core is in reset", lane));
-      if (lane_valid[lane] != lane_full[lane] || (lane_full[lane] && lane_data[lane] != lane_held[lane])) begin
+      if (lane_valid[lane] != lane_full[lane] || (lane_full[lane] && lane_race[lane] < 0 && lane_data[lane] != lane_held[lane])
+          || (lane_full[lane] && lane_race[lane] >= 0 && {lane_data[lane][127:126], lane_data[lane][63:0]}
+                                                        != {lane_held[lane][127:126], lane_held[lane][63:0]})) begin
         if (lane_full[lane])
           fail($sformatf("lane %0d valid %0d, expected port %0d: %s", lane, lane_valid[lane],
                          4 * lane + int'(lane_held[lane][127:126]), describe(lane_held[lane][125:0])));
@@ -398,8 +469,9 @@ module marten_rsi_tb;
     entry.descriptor = {frame.descriptor_high, stamp[port]};
     entry.last = cycle;
     entry.measured = measured_frame[port];
+    entry.race = frame.race;
     resolving[port].push_back(entry);
-    if (frame.descriptor_high[26] && !frame.descriptor_high[29]) begin
+    if (frame.race < 0 && frame.descriptor_high[26] && !frame.descriptor_high[29]) begin
       update.port = port;
       update.stream = int'(frame.descriptor_high[8:0]);
       update.last = cycle;
@@ -427,6 +499,8 @@ module marten_rsi_tb;
       mac_bytes[port] <= beat[port] == frame.nbeats - 1 ? 5'(frame.last_bytes) : 5'($urandom);
       mac_data[port] <= beat_data(frame, beat[port]);
       if (beat[port] == 0) begin
+        if (frame.race >= 0)
+          races[frame.race].start = cycle;
         stamp[port] = expected_stamp(port, cycle);
         reset_generation_at_start[port] = reset_generation;
         measured_frame[port] = measuring;
@@ -720,6 +794,13 @@ module marten_rsi_tb;
       apb_idle();
       return;
     end
+    if (op.kind == "AT") begin
+      apb_transfer(1'b1, op.target, 'h004, op.data, rdata, error, aborted, waits);
+      if (aborted || error)
+        fail($sformatf("table write %0d: PSLVERR", op.register));
+      narrow_landing(op.register, apb_start_cycle, apb_end_cycle, "its transfer");
+      return;
+    end
     if (op.kind == "AC" || op.kind == "AX" || op.kind == "AY") begin
       counter_operation(op);
       return;
@@ -859,6 +940,7 @@ module marten_rsi_tb;
     apb_op_t op;
     int first;
     int second;
+    int third;
     longint delay;
     longint length;
     forever begin
@@ -892,6 +974,40 @@ module marten_rsi_tb;
           frame.sop = first[0];
           frame.eop = first[1];
           frame.has_descriptor = second[0];
+          frame.race = -1;
+          frames[port].push_back(frame);
+        end
+        "FR": begin
+          race_t race;
+          bit [61:0] outcomes [4];
+          longint lows [4];
+          longint highs [4];
+          int mixed [4];
+          fields = $sscanf(line, "%s %d %d %d %d %d %d %h %h %d %d %d %d %h %d %d %d %h %d %d %d %h %d %d %d %h %d",
+                           command, port, delay, frame.nbeats, frame.last_bytes, first, frame.error_beat, frame.gaps,
+                           frame.header, second, third, lows[0], highs[0], outcomes[0], mixed[0], lows[1],
+                           highs[1], outcomes[1], mixed[1], lows[2], highs[2], outcomes[2], mixed[2], lows[3],
+                           highs[3], outcomes[3], mixed[3]);
+          if (third < 1 || third > 4 || fields != 27) begin
+            fail($sformatf("bad case line (%0d fields): %s", fields, line));
+            return;
+          end
+          race.write = second;
+          race.count = third;
+          for (int index = 0; index < 4; index++) begin
+            race.low[index] = lows[index];
+            race.high[index] = highs[index];
+            race.outcome[index] = outcomes[index];
+            race.mixed[index] = mixed[index][0];
+          end
+          race.start = -1;
+          frame.start = cycle + 1 + delay;
+          frame.sop = first[0];
+          frame.eop = first[1];
+          frame.has_descriptor = 1'b1;
+          frame.descriptor_high = outcomes[0];
+          frame.race = races.size();
+          races.push_back(race);
           frames[port].push_back(frame);
         end
         "WA": wait_apb();
@@ -932,7 +1048,7 @@ module marten_rsi_tb;
             return;
           end
         end
-        "AW", "AR", "AQ", "AE", "AP", "AC", "AX", "AY", "AD", "Z": begin
+        "AW", "AR", "AQ", "AE", "AP", "AC", "AX", "AY", "AD", "Z", "AT": begin
           op.kind = command;
           op.adjust = 0;
           op.error = 0;
@@ -947,6 +1063,7 @@ module marten_rsi_tb;
                                    op.mask, op.tries) - 5;
             "AC": fields = $sscanf(line, "%s %d %d %d", command, op.target, op.register, op.data) - 3;
             "AD": fields = $sscanf(line, "%s %d", command, op.tries) - 1;
+            "AT": fields = $sscanf(line, "%s %d %h %d", command, op.target, op.data, op.register) - 3;
             "Z": fields = $sscanf(line, "%s %d", command, op.target) - 1;
             "AY": fields = $sscanf(line, "%s %d %d %d %h %h %h %h %h %h %h %h %h %h", command, op.target,
                                    op.register, op.data, op.values[0], op.values[1], op.values[2], op.values[3],
@@ -1031,6 +1148,7 @@ module marten_rsi_tb;
       drops[port] = 0;
       full_takes[port] = 0;
     end
+    race_mixed = 0;
     mac_valid = 0;
     lane_ready = 0;
 
@@ -1038,6 +1156,9 @@ module marten_rsi_tb;
     run_case();
     if (!failed) begin
       print_figures();
+      if (races.size() > 0)
+        $display("%0d frames raced table writes, %0d of them saw a write between two of their probes", races.size(),
+                 race_mixed);
       $display("%0d clk cycles, %0d latency samples, largest latency %0d, %0d frames resolved at a full FIFO while it offered one",
                cycle, latency_samples, max_latency, full_takes.sum());
       $display("BENCH PASS");
