@@ -416,7 +416,7 @@ class Case:
             index = hash0(key_type, key)
         elif where == TARGET_WAY1:
             index = hash1(key_type, key)
-        self.table_write(port, where, index, word)
+        self.table_write(port, where, index, word, changed_only=True)
         return where, index
 
     def destination(self, port, index, dmac, vid, tag, valid=1, changed_only=False):

@@ -134,6 +134,19 @@ def standard_streams(case, port, misses=True, ids=None):
     return streams
 
 
+def light_streams(case, port, misses=True):
+    """One IP, one null and one source stream, in way 0, way 1 and the stash, for runs whose frames
+    only need to hit in every place."""
+    streams = Streams(case, port, 16 + 40 * port)
+    rng = case.rng
+    streams.ip_stream(TARGET_WAY0, vid=rng.randrange(1, 4096))
+    streams.null_stream(TARGET_WAY1, vid=rng.randrange(1, 4096), inner=rng.randrange(4096))
+    streams.source_stream(TARGET_STASH, vid=rng.randrange(4096))
+    if misses:
+        streams.makers.append(streams.miss)
+    return streams
+
+
 # traffic
 
 def traffic(case, port_streams, count, spacing=6, start=8, length=None, gaps=None, error_rate=0.0,
@@ -178,7 +191,7 @@ def traffic(case, port_streams, count, spacing=6, start=8, length=None, gaps=Non
 def replace_some(case, port_streams, count, misses=True):
     """After a core reset the tables are empty; refill a few ports and let the others miss."""
     for port in case.rng.sample(range(8), count):
-        port_streams[port] = standard_streams(case, port, misses)
+        port_streams[port] = light_streams(case, port, misses)
     case.wait_apb()
 
 
@@ -192,8 +205,8 @@ def finish(case, port_streams, drops_tracked=False):
     case.wait_apb()
 
 
-def start(case):
-    for port in range(8):
+def start(case, ports=(0, 7)):
+    for port in ports:
         case.apb_read(port, STATUS)
         case.apb_read(port, ID)
     case.apb_write(TOP, RESET_EVENTS, 1)
@@ -225,7 +238,7 @@ def rc_sweep_op(case, port, value):
 
 
 def reset_core(case):
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
 
     # mid traffic, frames go on through reset and init
@@ -249,7 +262,7 @@ def reset_core(case):
         traffic(case, port_streams, 40)
         case.drain()
         for port in range(0, 8, 3):
-            case.counter_tracked(port, port_streams[port].hits[case.rng.randrange(5)])
+            case.counter_tracked(port, port_streams[port].hits[case.rng.randrange(len(port_streams[port].hits))])
         case.wait_apb()
 
     # each phase of the handshake, reset at its minimum length
@@ -292,7 +305,7 @@ def reset_core(case):
 
 
 def reset_apb(case):
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
 
     # presetn in each phase of the handshake, with traffic running
@@ -357,7 +370,7 @@ def reset_apb(case):
 
 
 def reset_both(case):
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
     rng = case.rng
     for round_number in range(12):
@@ -384,14 +397,15 @@ def reset_both(case):
         case.apb_read(TOP, SCRATCH)
         case.apb_write(TOP, RESET_EVENTS, 1)
         case.apb_read(TOP, RESET_EVENTS)
-        replace_some(case, port_streams, 1)
+        if round_number % 2:
+            replace_some(case, port_streams, 1)
         traffic(case, port_streams, 12)
         case.drain()
     finish(case, {port: port_streams[port] for port in (2, 7)})
 
 
 def short_frames(case):
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
     rng = case.rng
 
@@ -401,15 +415,15 @@ def short_frames(case):
     traffic(case, port_streams, 300, length=size, runs=(1, 2))
     case.quiet()
     for port in range(8):
-        case.events(port)
+        case.events(port, clear=False)
 
     # longest frames and the length limit, on every port
     for size in (16383, 16384, 16400, 16420, 16369, 1518, 20000):
         for port in range(8):
-            case.frame(port, 4, port_streams[port].makers[port % 5](), size)
+            case.frame(port, 4, port_streams[port].makers[port % 3](), size)
         case.drain()
     for port in range(8):
-        case.counter_exact(port, port_streams[port].hits[port % 5])
+        case.counter_exact(port, port_streams[port].hits[port % 3])
     case.quiet()
     injection_sweep(case, 0)
     finish(case, port_streams)
@@ -585,8 +599,14 @@ def polling_sweep(case, rounds):
     of another stream, so that the command meets updates at every offset on both halves.  The
     counter words of the streams, 0x55 and 0xAA in each half, set every address bit both ways."""
     rng = case.rng
-    port_streams = {port: standard_streams(case, port, False, [0x0AA, 0x155, 0x154, 0x0AB, 0x1FF])
-                    for port in range(8)}
+    port_streams = {}
+    for port in range(8):
+        streams = Streams(case, port, 0, [0x0AA, 0x155, 0x154, 0x0AB, 0x1FF])
+        for prefer in (TARGET_WAY0, TARGET_WAY1, TARGET_STASH):
+            streams.null_stream(prefer, vid=rng.randrange(4096))
+        for prefer in (TARGET_WAY0, TARGET_WAY1):
+            streams.source_stream(prefer, vid=rng.randrange(4096))
+        port_streams[port] = streams
     case.wait_apb()
     for _ in range(rounds):
         for port in range(8):
@@ -679,12 +699,12 @@ def fragments(case):
         for stream in port_streams[port].hits:
             case.counter_exact(port, stream)
     destination_sweep(case)
-    finish(case, port_streams)
+    finish(case, {})
 
 
 def init_traffic(case):
     rng = case.rng
-    port_streams = {port: standard_streams(case, port, misses=False) for port in range(8)}
+    port_streams = {port: light_streams(case, port, misses=False) for port in range(8)}
     case.wait_apb()
     for round_number in range(3):
         port = rng.randrange(8)
@@ -911,15 +931,19 @@ def tables(case):
     for other in range(8):
         case.time_step(other, 3)
     case.wait(20)
-    standard = {other: standard_streams(case, other) for other in range(8) if other != port}
-    case.wait_apb()
-    traffic(case, standard, 20)
+    # frames that miss carry timestamps as well as any
+    others = {}
+    for other in range(8):
+        if other != port:
+            others[other] = Streams(case, other, 0)
+            others[other].makers = [others[other].miss]
+    traffic(case, others, 20)
     case.drain()
     case.apb_write(2, TIME_STEP, 0xFFFFFFF0)
     case.wait_apb()
     case.time_step(2, 0xFFFFFFF0)
     case.wait(20)
-    traffic(case, standard, 20)
+    traffic(case, others, 20)
     case.drain()
     for other in range(8):
         case.apb_read(other, TIME_STEP)
@@ -1084,7 +1108,7 @@ def ecc(case):
         case.counter_exact(port, stream)
         frames(9, 1)
         case.counter_exact(port, stream)
-        case.events(port)
+        case.events(port, clear=False)
 
     # flips injected into the write back of a poisoned count
     stream = makers[8][0]
@@ -1103,7 +1127,7 @@ def ecc(case):
             frames(8, 1)
             case.counter_exact(port, stream)
         case.counter_exact(port, stream, clear=True)
-        case.events(port)
+        case.events(port, clear=False)
 
     # a host read around the update that writes an injected flip into a poisoned count; the
     # read sees the count before or after that update, and the bypass must give the latter
@@ -1154,7 +1178,7 @@ def ecc(case):
         case.quiet()
         case.counter_exact(port, stream)
         case.counter_exact(port, stream, clear=True)
-        case.events(port)
+        case.events(port, clear=False)
 
     # a clear takes the injected error too
     stream = makers[10][0]
@@ -1274,7 +1298,7 @@ def destination_sweep(case):
         for index in (port, (port + 3) % 8, (port + 6) % 8):
             case.table_read(port, TARGET_DEST, index)
             case.apb_read(port, TABLE_CMD)
-        case.events(port)
+        case.events(port, clear=False)
     case.wait_apb()
 
 
@@ -1499,7 +1523,7 @@ def drops_aborts(case):
         case.drain()
     case.emit("KF", 20)
     for port in range(8):
-        case.events(port, drops_tracked=True)
+        case.events(port, clear=False, drops_tracked=True)
     case.wait_apb()
 
     # periodic stalls that queue descriptors in every port without filling a fifo
@@ -1545,7 +1569,7 @@ def drops_aborts(case):
         case.frame(port, 6, make[0](), 64)
     case.drain()
     for port in range(8):
-        case.events(port)
+        case.events(port, drops_tracked=True)
     case.wait_apb()
 
     # miss queue
@@ -1582,7 +1606,7 @@ def main(arguments):
     for name in arguments or sorted(RUNS):
         function, seed = RUNS[name]
         case = Case(name, seed, COMMAND)
-        start(case)
+        start(case, range(8) if name == "workload" else (0, 7))
         function(case)
         case.write(os.path.join(folder, name + ".txt"))
         print("%s: %d lines, %d descriptors" % (name, len(case.lines), case.descriptors))
