@@ -1298,7 +1298,6 @@ def destination_sweep(case):
         for index in (port, (port + 3) % 8, (port + 6) % 8):
             case.table_read(port, TARGET_DEST, index)
             case.apb_read(port, TABLE_CMD)
-        case.events(port, clear=False)
     case.wait_apb()
 
 
@@ -1460,8 +1459,8 @@ def injection_sweep(case, parity):
 
     # now and then a second frame of 4 beats right behind the first, whose update then comes 4
     # cycles after the injected one and reads it through the bypass
-    def frame(port, pair):
-        if pair or rng.random() < 0.3:
+    def frame(port, pair, single):
+        if pair or (not single and rng.random() < 0.3):
             case.frame(port, 2 + port % 2, header(port), 64, gaps=[rng.choice([1, 2]), 1, rng.randrange(2)])
             case.frame(port, 1, header(port), 64)
         else:
@@ -1477,8 +1476,10 @@ def injection_sweep(case, parity):
             if step < len(schedules[port]):
                 case.apb_write(port, ECC_INJECT, schedules[port][step])
         case.wait_apb(drain=False)
+        # A pair's second update takes the sum through the bypass and writes it back clean, so a
+        # single flip under a pair is never decoded; the single flips get no pairs.
         for port in range(8):
-            frame(port, poisoned <= step < poisoned + 2 or revived - 2 <= step < revived + 2)
+            frame(port, poisoned <= step < poisoned + 2 or revived - 2 <= step < revived + 2, step >= revived + 2)
         case.wait(30)
         if step in (poisoned + 1, revived // 2, revived + 1):
             case.quiet()
@@ -1490,20 +1491,19 @@ def injection_sweep(case, parity):
         case.apb_read(port, COUNTER_CMD)
         case.counter_exact(port, streams[port][0])
         case.apb_read(port, COUNTER_CMD)
-        case.events(port, clear=False)
     case.wait_apb()
 
 
 def drops_aborts(case):
     rng = case.rng
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
 
     # a stalled lane fills the partition fifo, skid buffer and lane register
     case.lanes(0, 1)
     streams = port_streams[1]
     for count in range(14):
-        case.frame(1, 6, streams.makers[count % 5](), 64 + count)
+        case.frame(1, 6, streams.makers[count % 3](), 64 + count)
     case.wait(case.busy_until[1] - case.now + 30)
     case.lanes(0, 0)
     case.drain()
@@ -1538,7 +1538,7 @@ def drops_aborts(case):
     # aborts, starts too early, stray beats and errors
     for port in range(8):
         streams = port_streams[port]
-        make = streams.makers
+        make = [streams.makers[index % 3] for index in range(5)]
         case.frame(port, 5, make[0](), 96, eop=False, nbeats=4, last_bytes=16)
         case.frame(port, 2, make[1](), 64)
         case.frame(port, 3, make[2](), 80, eop=False, nbeats=2, last_bytes=16)

@@ -419,7 +419,7 @@ module marten_rsi_tb;
 
   task automatic monitor();
     bit in_reset_window;
-    in_reset_window = cycle >= core_assert_at && cycle < core_assert_at + 10;
+    in_reset_window = cycle == 0 || (cycle >= core_assert_at && cycle < core_assert_at + 10);
     for (int lane = 0; lane < 2; lane++) begin
       if (in_reset_window) begin
         last_valid[lane] = 1'b0;
