@@ -1425,7 +1425,8 @@ def injection_sweep(case, parity):
     a frame.  Two check bits poison a count, double flips into it then gather every data bit, a
     check bit flip revives it with all bits set, and after the wrap the counts take single flips: every
     check bit on every port, and the 56 data bits shared out over the ports, so that each data bit
-    of each count is flipped on one port."""
+    of each count is flipped on one port.  Four more single flips a count then meet a second update
+    through the bypass."""
     rng = case.rng
     streams = {}
     schedules = {}
@@ -1448,6 +1449,7 @@ def injection_sweep(case, parity):
             schedule.append((1 << 16) | rng.choice([56, 57]))
             single = [(1 << 16) | bit for bit in list(range(port, 56, 8)) + list(range(56, 64))]
             rng.shuffle(single)
+            single += [(1 << 16) | bit for bit in rng.sample(range(56), 2) + rng.sample(range(58, 64), 2)]
             counts.append([value | (octets << 18) for value in schedule + single])
         schedules[port] = [value for step in zip(*counts) for value in step]
     case.wait_apb()
@@ -1471,15 +1473,18 @@ def injection_sweep(case, parity):
     # set, and a host read follows at once, since a later flip of a bit can hide an error in it.
     poisoned = 2
     revived = 2 * 29
+    paired = len(schedules[0]) - 8
     for step in range(len(schedules[0]) + 2):
         for port in range(8):
             if step < len(schedules[port]):
                 case.apb_write(port, ECC_INJECT, schedules[port][step])
         case.wait_apb(drain=False)
         # A pair's second update takes the sum through the bypass and writes it back clean, so a
-        # single flip under a pair is never decoded; the single flips get no pairs.
+        # single flip under a pair is never decoded. The shared single flips therefore get no pair,
+        # and the last four of each count always one.
+        pair = poisoned <= step < poisoned + 2 or revived - 2 <= step < revived + 2 or paired <= step < paired + 8
         for port in range(8):
-            frame(port, poisoned <= step < poisoned + 2 or revived - 2 <= step < revived + 2, step >= revived + 2)
+            frame(port, pair, revived + 2 <= step < paired)
         case.wait(30)
         if step in (poisoned + 1, revived // 2, revived + 1):
             case.quiet()
