@@ -693,9 +693,9 @@ skid buffer holds at most one descriptor at the start of that cycle, and
 low while the core is in reset. A descriptor taken from the partition in
 cycle *t* is in the skid buffer from cycle *t* + 1, behind any older one.
 
-Each lane has an output stage of two entries, the lane register, which
-drives ``lane<j>_valid`` and ``lane<j>_data``, and a spare behind it, and
-a round-robin arbiter over its four ports. In every cycle in which the
+Each lane has a round-robin arbiter over its four ports and an output
+stage of two entries: the lane register, which drives ``lane<j>_valid``
+and ``lane<j>_data``, and a spare behind it. In every cycle in which the
 spare is empty and a port of the lane has a descriptor in its skid
 buffer, the arbiter grants one such port and takes its oldest
 descriptor. After granting port *p*, it grants the next port after *p*
@@ -712,11 +712,10 @@ taken from the partition when its port is granted at once, and at most 3
 grants later under full contention. With the lanes always ready, a
 frame's descriptor is on its lane at most 9 cycles after its last beat.
 The order of descriptors of one port is kept. The order between ports is
-the arbiter's. When a lane is not ready, descriptors wait in the output
-stage, the skid buffers and the partition FIFOs, up to 4 of a port in
-its FIFO and 2 in its skid buffer, and 2 of the lane's four ports in the
-output stage. Frames that then find their partition's FIFO full are
-dropped as described in `Descriptor`_.
+the arbiter's. When a lane is not ready, descriptors wait in its output
+stage (2 in all for its four ports), in the skid buffers (2 a port) and
+in the partition FIFOs (4 a port). Frames that then find their
+partition's FIFO full are dropped as described in `Descriptor`_.
 
 APB
 ~~~
