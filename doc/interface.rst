@@ -574,11 +574,26 @@ A destination table entry in ``TABLE_DATA`` is [47:0] DMAC (first byte
 in [47:40]), [59:48] VID, [71:60] tag and [127] valid. Other bits read
 as 0.
 
-A probe sees a table write if the write reaches the SRAM or stash before
-the probe reads it. A frame's three probes read at different cycles, so
-a write that lands between them can be seen by some probes of the frame
-and not by others. Each probe's outcome is then that of the table as it
-stood at its read.
+Each key of a frame reads the stream table in a cycle of its own. With
+the frame's start beat at the pins in cycle *s* and its beat 2 in cycle
+*b*, the null key reads in cycle *s* + 2, the source key in *s* + 3 and
+the IP key in *b* + 2, which is *s* + 4 unless idle cycles come before
+beat 2. A table write lands at the end of one cycle, and a key that reads
+in a later cycle sees it. A stash write lands in the cycle in which the
+command reaches the table, whatever the keys read. A way write lands in
+the first cycle from then on in which no key reads the table, so it never
+falls between the null and source reads of a frame, nor between its
+source and IP reads unless idle cycles delay beat 2. Every write lands
+after the APB transfer of ``TABLE_CMD`` starts and before it completes.
+
+Each key's outcome is that of the table as it stood at its read, and the
+frame resolves from these outcomes as usual. A frame whose reads straddle
+a write can therefore take the old entry of one key and the new entry of
+another, or neither. For example, a stash slot that held an IP-key entry
+and is rewritten with a null-key entry between the frame's null and IP
+reads is missed by both keys. A host that moves a key's stream to an
+entry of another key type writes the new entry into a free slot first and
+empties the old one afterwards, so that every frame finds one of them.
 
 Counter operations
 ^^^^^^^^^^^^^^^^^^
@@ -672,22 +687,35 @@ Top ``marten_rsi``
 Merger
 ~~~~~~
 
-Each port's descriptors enter a 2-entry skid buffer, so ``desc_ready`` of
-a partition is a registered level. Each lane has a round-robin arbiter
-over its four ports: after granting port *p*, it grants the next port
-after *p* in the order 0, 1, 2, 3 that has a descriptor. A lane register
-holds the granted descriptor until ``lane<j>_ready`` takes it.
-``lane<j>_data`` carries no meaning while ``lane<j>_valid`` is low. After
-reset, ports 0 and 4 have the first grant. ``desc_ready`` of every
-partition is low while the core is in reset. A
-descriptor reaches its lane register 2 cycles after it is taken from
-the partition when its port is granted at once, and at most 3 grants
-later under full contention. With the lanes always ready, a frame's
-descriptor is on its lane at most 9 cycles after its last beat. The
-order of descriptors of one port is kept. The order between ports is
-the arbiter's. When a lane is not ready, descriptors wait in the skid
-buffers and partition FIFOs, and frames that then find a partition's
-FIFO full are dropped as described above.
+Each port's descriptors enter a skid buffer of 2 entries. Its
+``desc_ready`` is a registered level, high in a cycle exactly when the
+skid buffer holds at most one descriptor at the start of that cycle, and
+low while the core is in reset. A descriptor taken from the partition in
+cycle *t* is in the skid buffer from cycle *t* + 1, behind any older one.
+
+Each lane has a round-robin arbiter over its four ports and an output
+stage of two entries: the lane register, which drives ``lane<j>_valid``
+and ``lane<j>_data``, and a spare behind it. In every cycle in which the
+spare is empty and a port of the lane has a descriptor in its skid
+buffer, the arbiter grants one such port and takes its oldest
+descriptor. After granting port *p*, it grants the next port after *p*
+in the order 0, 1, 2, 3 that has one. After reset, ports 0 and 4 have
+the first grant. In a cycle in which the lane register is empty or
+``lane<j>_ready`` is high, the lane register loads the spare if the spare
+is full, and otherwise the descriptor granted in that cycle, if any, and
+the spare is then empty. In any other cycle a granted descriptor goes to
+the spare. ``lane<j>_data`` carries no meaning while ``lane<j>_valid`` is
+low.
+
+A descriptor therefore reaches its lane register 2 cycles after it is
+taken from the partition when its port is granted at once, and at most 3
+grants later under full contention. With the lanes always ready, a
+frame's descriptor is on its lane at most 9 cycles after its last beat.
+The order of descriptors of one port is kept. The order between ports is
+the arbiter's. When a lane is not ready, descriptors wait in its output
+stage (2 in all for its four ports), in the skid buffers (2 a port) and
+in the partition FIFOs (4 a port). Frames that then find their
+partition's FIFO full are dropped as described in `Descriptor`_.
 
 APB
 ~~~

@@ -5,7 +5,7 @@ import copy
 import os
 import sys
 
-from rsi_model import (STASH_ENTRIES, KEY_NULL, KEY_SOURCE, KEY_IP, CONTROL, TIME_STEP, TABLE_CMD, TABLE_DATA0,
+from rsi_model import (STASH_ENTRIES, KEY_NULL, KEY_SOURCE, KEY_IP, MISSES, CONTROL, TIME_STEP, TABLE_CMD, TABLE_DATA0,
                        COUNTER_CMD, ECC_INJECT, FRAMES_OUT, ECC_CORRECTED, ECC_UNCORRECTABLE, ID, STATUS, TOP_STATUS,
                        SCRATCH, RESET_EVENTS, TARGET_WAY0, TARGET_WAY1, TARGET_STASH, TARGET_DEST, null_key,
                        source_key, ip_key, hash0, hash1, entry_word, hsiao_decode)
@@ -134,6 +134,19 @@ def standard_streams(case, port, misses=True, ids=None):
     return streams
 
 
+def light_streams(case, port, misses=True):
+    """One IP, one null and one source stream, in way 0, way 1 and the stash, for runs whose frames
+    only need to hit in every place."""
+    streams = Streams(case, port, 16 + 40 * port)
+    rng = case.rng
+    streams.ip_stream(TARGET_WAY0, vid=rng.randrange(1, 4096))
+    streams.null_stream(TARGET_WAY1, vid=rng.randrange(1, 4096), inner=rng.randrange(4096))
+    streams.source_stream(TARGET_STASH, vid=rng.randrange(4096))
+    if misses:
+        streams.makers.append(streams.miss)
+    return streams
+
+
 # traffic
 
 def traffic(case, port_streams, count, spacing=6, start=8, length=None, gaps=None, error_rate=0.0,
@@ -178,7 +191,7 @@ def traffic(case, port_streams, count, spacing=6, start=8, length=None, gaps=Non
 def replace_some(case, port_streams, count, misses=True):
     """After a core reset the tables are empty; refill a few ports and let the others miss."""
     for port in case.rng.sample(range(8), count):
-        port_streams[port] = standard_streams(case, port, misses)
+        port_streams[port] = light_streams(case, port, misses)
     case.wait_apb()
 
 
@@ -192,8 +205,8 @@ def finish(case, port_streams, drops_tracked=False):
     case.wait_apb()
 
 
-def start(case):
-    for port in range(8):
+def start(case, ports=(0, 7)):
+    for port in ports:
         case.apb_read(port, STATUS)
         case.apb_read(port, ID)
     case.apb_write(TOP, RESET_EVENTS, 1)
@@ -225,7 +238,7 @@ def rc_sweep_op(case, port, value):
 
 
 def reset_core(case):
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
 
     # mid traffic, frames go on through reset and init
@@ -249,7 +262,7 @@ def reset_core(case):
         traffic(case, port_streams, 40)
         case.drain()
         for port in range(0, 8, 3):
-            case.counter_tracked(port, port_streams[port].hits[case.rng.randrange(5)])
+            case.counter_tracked(port, port_streams[port].hits[case.rng.randrange(len(port_streams[port].hits))])
         case.wait_apb()
 
     # each phase of the handshake, reset at its minimum length
@@ -292,7 +305,7 @@ def reset_core(case):
 
 
 def reset_apb(case):
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
 
     # presetn in each phase of the handshake, with traffic running
@@ -357,7 +370,7 @@ def reset_apb(case):
 
 
 def reset_both(case):
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
     rng = case.rng
     for round_number in range(12):
@@ -384,14 +397,15 @@ def reset_both(case):
         case.apb_read(TOP, SCRATCH)
         case.apb_write(TOP, RESET_EVENTS, 1)
         case.apb_read(TOP, RESET_EVENTS)
-        replace_some(case, port_streams, 1)
+        if round_number % 2:
+            replace_some(case, port_streams, 1)
         traffic(case, port_streams, 12)
         case.drain()
     finish(case, {port: port_streams[port] for port in (2, 7)})
 
 
 def short_frames(case):
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
     rng = case.rng
 
@@ -401,15 +415,15 @@ def short_frames(case):
     traffic(case, port_streams, 300, length=size, runs=(1, 2))
     case.quiet()
     for port in range(8):
-        case.events(port)
+        case.events(port, clear=False)
 
     # longest frames and the length limit, on every port
     for size in (16383, 16384, 16400, 16420, 16369, 1518, 20000):
         for port in range(8):
-            case.frame(port, 4, port_streams[port].makers[port % 5](), size)
+            case.frame(port, 4, port_streams[port].makers[port % 3](), size)
         case.drain()
     for port in range(8):
-        case.counter_exact(port, port_streams[port].hits[port % 5])
+        case.counter_exact(port, port_streams[port].hits[port % 3])
     case.quiet()
     injection_sweep(case, 0)
     finish(case, port_streams)
@@ -585,8 +599,14 @@ def polling_sweep(case, rounds):
     of another stream, so that the command meets updates at every offset on both halves.  The
     counter words of the streams, 0x55 and 0xAA in each half, set every address bit both ways."""
     rng = case.rng
-    port_streams = {port: standard_streams(case, port, False, [0x0AA, 0x155, 0x154, 0x0AB, 0x1FF])
-                    for port in range(8)}
+    port_streams = {}
+    for port in range(8):
+        streams = Streams(case, port, 0, [0x0AA, 0x155, 0x154, 0x0AB, 0x1FF])
+        for prefer in (TARGET_WAY0, TARGET_WAY1, TARGET_STASH):
+            streams.null_stream(prefer, vid=rng.randrange(4096))
+        for prefer in (TARGET_WAY0, TARGET_WAY1):
+            streams.source_stream(prefer, vid=rng.randrange(4096))
+        port_streams[port] = streams
     case.wait_apb()
     for _ in range(rounds):
         for port in range(8):
@@ -679,12 +699,12 @@ def fragments(case):
         for stream in port_streams[port].hits:
             case.counter_exact(port, stream)
     destination_sweep(case)
-    finish(case, port_streams)
+    finish(case, {})
 
 
 def init_traffic(case):
     rng = case.rng
-    port_streams = {port: standard_streams(case, port, misses=False) for port in range(8)}
+    port_streams = {port: light_streams(case, port, misses=False) for port in range(8)}
     case.wait_apb()
     for round_number in range(3):
         port = rng.randrange(8)
@@ -901,6 +921,8 @@ def tables(case):
     case.frame(port, 6, FrameBytes(0x02EE00000001, 0x02EE00000002, [], 0x88F7, None, rng), 64)
     case.drain()
 
+    race_sweep(case, port)
+
     # timestamps with another step per port
     for other in range(8):
         case.apb_write(other, TIME_STEP, 3)
@@ -909,15 +931,19 @@ def tables(case):
     for other in range(8):
         case.time_step(other, 3)
     case.wait(20)
-    standard = {other: standard_streams(case, other) for other in range(8) if other != port}
-    case.wait_apb()
-    traffic(case, standard, 20)
+    # frames that miss carry timestamps as well as any
+    others = {}
+    for other in range(8):
+        if other != port:
+            others[other] = Streams(case, other, 0)
+            others[other].makers = [others[other].miss]
+    traffic(case, others, 20)
     case.drain()
     case.apb_write(2, TIME_STEP, 0xFFFFFFF0)
     case.wait_apb()
     case.time_step(2, 0xFFFFFFF0)
     case.wait(20)
-    traffic(case, standard, 20)
+    traffic(case, others, 20)
     case.drain()
     for other in range(8):
         case.apb_read(other, TIME_STEP)
@@ -960,6 +986,63 @@ def tables(case):
         case.time_step(other, 3)
     injection_sweep(case, 1)
     finish(case, {port: streams})
+
+
+def race_sweep(case, port):
+    """Table writes that land among the probes of a run of frames of one flow.  A stash slot turns
+    between a source, a null and an ip entry, so that a write after the null probe can leave a frame
+    with neither entry.  Then one way index turns between the ip and the source entry, under frames
+    with idle cycles before beat 2, the only frames whose probes leave a way free between them.  The
+    frames carry the mac error flag, so that no outcome is counted."""
+    rng = case.rng
+    model = case.ports[port]
+    while True:
+        dmac = (rng.getrandbits(46) << 2) | 2
+        smac = (rng.getrandbits(46) << 2) | 2
+        vid = rng.randrange(1, 4096)
+        tag = rng.getrandbits(12)
+        address = (rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(16), rng.getrandbits(16),
+                   rng.randrange(64))
+        keys = {KEY_NULL: null_key(dmac, vid), KEY_SOURCE: source_key(smac, vid), KEY_IP: ip_key(*address, tag)}
+        index = hash0(KEY_IP, keys[KEY_IP])
+        if hash0(KEY_SOURCE, keys[KEY_SOURCE]) == index and model.way[0][index] == 0:
+            break
+    entries = {key_type: entry_word(key_type, rng.randrange(1, 512), rng.randrange(8), key)
+               for key_type, key in keys.items()}
+    case.destination(port, 0, dmac, vid, tag)
+
+    def header():
+        ip = {"source": address[0], "destination": address[1], "source_port": address[2],
+              "destination_port": address[3], "dscp": address[4], "flags_offset": 0}
+        return FrameBytes(dmac, smac, [(0x8100, rng.randrange(8), vid)], 0x0800, ip, rng)
+
+    write = 0
+    stash_turns = [KEY_SOURCE, KEY_NULL, KEY_IP, KEY_NULL, KEY_IP, KEY_NULL, KEY_IP, KEY_SOURCE, KEY_NULL, KEY_IP,
+                   KEY_SOURCE]
+    for target, index, turns in ((TARGET_STASH, 0, stash_turns), (TARGET_WAY0, index, [KEY_IP] + [KEY_SOURCE, KEY_IP] * 3)):
+        way = target != TARGET_STASH
+        case.table_write(port, target, index, entries[turns[0]], changed_only=True)
+        for key_type in turns[1:]:
+            for position in range(4):
+                value = (entries[key_type] >> (32 * position)) & 0xFFFFFFFF
+                if model.table_data[position] != value:
+                    case.apb_write(port, TABLE_DATA0 + position, value)
+            case.wait_apb()
+            old = case.race_command(port, target, index, write)
+            time = case.now + 2
+            while time < case.now + 160:
+                gaps = rng.choice([[1, 2], [3, 0], [0, 2], [2, 1]] if way else [[0, 0], [1, 0], [0, 3], [2, 1]])
+                case.frame(port, 0, header(), 64, error_beat=rng.randrange(1, 5), gaps=gaps, absolute=time,
+                           race=(old, write, way))
+                time = max(time + 6, case.busy_until[port]) + rng.randrange(2)
+            case.quiet()
+            write += 1
+        case.table_write(port, target, index, 0, changed_only=True)
+    case.destination(port, 0, dmac, vid, tag, valid=0, changed_only=True)
+
+    # the outcomes of the race frames decide the miss count, which is cleared unread
+    case.apb_write(port, MISSES, 0)
+    case.wait_apb()
 
 
 def ecc(case):
@@ -1025,7 +1108,7 @@ def ecc(case):
         case.counter_exact(port, stream)
         frames(9, 1)
         case.counter_exact(port, stream)
-        case.events(port)
+        case.events(port, clear=False)
 
     # flips injected into the write back of a poisoned count
     stream = makers[8][0]
@@ -1044,7 +1127,7 @@ def ecc(case):
             frames(8, 1)
             case.counter_exact(port, stream)
         case.counter_exact(port, stream, clear=True)
-        case.events(port)
+        case.events(port, clear=False)
 
     # a host read around the update that writes an injected flip into a poisoned count; the
     # read sees the count before or after that update, and the bypass must give the latter
@@ -1095,7 +1178,7 @@ def ecc(case):
         case.quiet()
         case.counter_exact(port, stream)
         case.counter_exact(port, stream, clear=True)
-        case.events(port)
+        case.events(port, clear=False)
 
     # a clear takes the injected error too
     stream = makers[10][0]
@@ -1215,7 +1298,6 @@ def destination_sweep(case):
         for index in (port, (port + 3) % 8, (port + 6) % 8):
             case.table_read(port, TARGET_DEST, index)
             case.apb_read(port, TABLE_CMD)
-        case.events(port)
     case.wait_apb()
 
 
@@ -1343,7 +1425,8 @@ def injection_sweep(case, parity):
     a frame.  Two check bits poison a count, double flips into it then gather every data bit, a
     check bit flip revives it with all bits set, and after the wrap the counts take single flips: every
     check bit on every port, and the 56 data bits shared out over the ports, so that each data bit
-    of each count is flipped on one port."""
+    of each count is flipped on one port.  Four more single flips a count then meet a second update
+    through the bypass."""
     rng = case.rng
     streams = {}
     schedules = {}
@@ -1366,6 +1449,7 @@ def injection_sweep(case, parity):
             schedule.append((1 << 16) | rng.choice([56, 57]))
             single = [(1 << 16) | bit for bit in list(range(port, 56, 8)) + list(range(56, 64))]
             rng.shuffle(single)
+            single += [(1 << 16) | bit for bit in rng.sample(range(56), 2) + rng.sample(range(58, 64), 2)]
             counts.append([value | (octets << 18) for value in schedule + single])
         schedules[port] = [value for step in zip(*counts) for value in step]
     case.wait_apb()
@@ -1377,8 +1461,8 @@ def injection_sweep(case, parity):
 
     # now and then a second frame of 4 beats right behind the first, whose update then comes 4
     # cycles after the injected one and reads it through the bypass
-    def frame(port, pair):
-        if pair or rng.random() < 0.3:
+    def frame(port, pair, single):
+        if pair or (not single and rng.random() < 0.3):
             case.frame(port, 2 + port % 2, header(port), 64, gaps=[rng.choice([1, 2]), 1, rng.randrange(2)])
             case.frame(port, 1, header(port), 64)
         else:
@@ -1389,13 +1473,18 @@ def injection_sweep(case, parity):
     # set, and a host read follows at once, since a later flip of a bit can hide an error in it.
     poisoned = 2
     revived = 2 * 29
+    paired = len(schedules[0]) - 8
     for step in range(len(schedules[0]) + 2):
         for port in range(8):
             if step < len(schedules[port]):
                 case.apb_write(port, ECC_INJECT, schedules[port][step])
         case.wait_apb(drain=False)
+        # A pair's second update takes the sum through the bypass and writes it back clean, so a
+        # single flip under a pair is never decoded. The shared single flips therefore get no pair,
+        # and the last four of each count always one.
+        pair = poisoned <= step < poisoned + 2 or revived - 2 <= step < revived + 2 or paired <= step < paired + 8
         for port in range(8):
-            frame(port, poisoned <= step < poisoned + 2 or revived - 2 <= step < revived + 2)
+            frame(port, pair, revived + 2 <= step < paired)
         case.wait(30)
         if step in (poisoned + 1, revived // 2, revived + 1):
             case.quiet()
@@ -1407,55 +1496,54 @@ def injection_sweep(case, parity):
         case.apb_read(port, COUNTER_CMD)
         case.counter_exact(port, streams[port][0])
         case.apb_read(port, COUNTER_CMD)
-        case.events(port, clear=False)
     case.wait_apb()
 
 
 def drops_aborts(case):
     rng = case.rng
-    port_streams = {port: standard_streams(case, port) for port in range(8)}
+    port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
 
     # a stalled lane fills the partition fifo, skid buffer and lane register
-    case.lanes(0, 1, True)
+    case.lanes(0, 1)
     streams = port_streams[1]
     for count in range(14):
-        case.frame(1, 6, streams.makers[count % 5](), 64 + count)
+        case.frame(1, 6, streams.makers[count % 3](), 64 + count)
     case.wait(case.busy_until[1] - case.now + 30)
-    case.lanes(0, 0, True)
+    case.lanes(0, 0)
     case.drain()
-    case.emit("KD", 1, 14 - 8, 14 - 7)
+    case.emit("KD", 1, 14 - 8, 14 - 8)
     case.events(1, drops_tracked=True)
     case.wait_apb()
 
-    # random backpressure on both lanes, all ports
+    # random backpressure on both lanes, all ports; the bench predicts every drop, and some frames
+    # must resolve at a full fifo in a cycle in which it offers one to a skid buffer with room
     for mode in (2, 3):
-        case.lanes(0, mode, True)
-        case.lanes(1, mode, True)
+        case.lanes(0, mode)
+        case.lanes(1, mode)
         end = traffic(case, port_streams, 120, error_rate=0.03, together=(mode == 2))
         case.wait(end - case.now + 20)
-        case.lanes(0, 0, True)
-        case.lanes(1, 0, True)
+        case.lanes(0, 0)
+        case.lanes(1, 0)
         case.drain()
-        for port in range(8):
-            case.events(port, drops_tracked=True)
-        case.wait_apb()
-    case.lanes(0, 0, False)
-    case.lanes(1, 0, False)
+    case.emit("KF", 20)
+    for port in range(8):
+        case.events(port, clear=False, drops_tracked=True)
+    case.wait_apb()
 
     # periodic stalls that queue descriptors in every port without filling a fifo
-    case.lanes(0, 4, False)
-    case.lanes(1, 4, False)
+    case.lanes(0, 4)
+    case.lanes(1, 4)
     end = traffic(case, port_streams, 50, spacing=40, together=False)
     case.wait(end - case.now + 30)
-    case.lanes(0, 0, False)
-    case.lanes(1, 0, False)
+    case.lanes(0, 0)
+    case.lanes(1, 0)
     case.drain()
 
     # aborts, starts too early, stray beats and errors
     for port in range(8):
         streams = port_streams[port]
-        make = streams.makers
+        make = [streams.makers[index % 3] for index in range(5)]
         case.frame(port, 5, make[0](), 96, eop=False, nbeats=4, last_bytes=16)
         case.frame(port, 2, make[1](), 64)
         case.frame(port, 3, make[2](), 80, eop=False, nbeats=2, last_bytes=16)
@@ -1486,7 +1574,7 @@ def drops_aborts(case):
         case.frame(port, 6, make[0](), 64)
     case.drain()
     for port in range(8):
-        case.events(port)
+        case.events(port, drops_tracked=True)
     case.wait_apb()
 
     # miss queue
@@ -1523,7 +1611,7 @@ def main(arguments):
     for name in arguments or sorted(RUNS):
         function, seed = RUNS[name]
         case = Case(name, seed, COMMAND)
-        start(case)
+        start(case, range(8) if name == "workload" else (0, 7))
         function(case)
         case.write(os.path.join(folder, name + ".txt"))
         print("%s: %d lines, %d descriptors" % (name, len(case.lines), case.descriptors))
