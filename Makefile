@@ -66,7 +66,7 @@ bump-sources: flow-top-final
 SIGNOFF_JOBS ?= 6
 SIGNOFF_VERDICTS := build/signoff/verdicts.txt
 
-signoff: signoff-top views
+signoff: signoff-top
 	rm -f $(SIGNOFF_VERDICTS)
 	$(MAKE) --no-print-directory -k signoff-scripts || echo "own checks: FAIL" >> $(SIGNOFF_VERDICTS)
 	for level in rsi_port marten_rsi; do \
@@ -87,6 +87,7 @@ signoff-scripts:
 	$(MAKE) --no-print-directory targets-routed
 	$(MAKE) --no-print-directory flat-ir-routed
 	$(MAKE) --no-print-directory xcheck
+	$(MAKE) --no-print-directory handoff-check
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF a corner, netlist and SDC
 views: flow-port-views flow-top-views

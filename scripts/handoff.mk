@@ -9,10 +9,9 @@ HANDOFF_LEVELS := rsi_port marten_rsi
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := slow typical fast
 
-# The flat timing reports and the H-tree note come from a target of their own, which writes
-# HANDOFF_REPORTS_DIR. Once HANDOFF_REPORTS_TARGET names it (flat-reports), they are copied
-# to build/handoff/flat_reports and enter the manifest.
-HANDOFF_REPORTS_TARGET ?=
+# The flat timing reports read the sign-off runs' netlists and parasitics and the flat IR
+# report (make signoff-top flat-ir-routed), and enter the set without their session logs.
+HANDOFF_REPORTS_TARGET ?= flat-reports
 HANDOFF_REPORTS_DIR ?= build/flat_reports
 
 PORT_DATABASE := $(PORT_RESULTS)/6_final.odb
@@ -37,7 +36,7 @@ handoff: views $(HANDOFF_REPORTS_TARGET)
 		for mode in $(HANDOFF_MODES); do cp $(HANDOFF_SDC_DIR)/$${level}_$$mode.sdc $(HANDOFF_DIR)/$$level/; done; \
 		grep -q scan_lockup $(HANDOFF_DIR)/$$level/$$level.v || { echo "handoff: $$level.v has no scan lockup latch"; exit 1; }; \
 	done
-	$(if $(HANDOFF_REPORTS_TARGET),cp -r $(HANDOFF_REPORTS_DIR) $(HANDOFF_DIR)/flat_reports)
+	$(if $(HANDOFF_REPORTS_TARGET),cp -r $(HANDOFF_REPORTS_DIR) $(HANDOFF_DIR)/flat_reports && find $(HANDOFF_DIR)/flat_reports -name '*.log' -delete)
 	ls -lR $(HANDOFF_DIR)
 
 # resolved constraints of each mode
