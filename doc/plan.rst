@@ -877,7 +877,10 @@ generators write the test inputs and expected results to ``tests/cases/``.
 The top-level testbench (``tb/``) is written from the interface manual,
 not from the RTL. It plays the cases, compares every descriptor and
 register read with the model and checks outputs in every cycle where the
-manual defines them, and it tests each partition where it stands.
+manual defines them, and it tests each partition where it stands. A model
+of each partition's descriptor FIFO, the skid buffers and the lane output
+stages, stepped from the lane pins and the frames' resolve cycles, predicts
+every drop at a full FIFO and every lane beat in its cycle.
 
 .. list-table::
    :header-rows: 1
@@ -904,12 +907,12 @@ manual defines them, and it tests each partition where it stands.
      - 1 to 4 beats, 49 to 64 bytes, on all four ports of a lane
    * - ``idle_beats``
      - Random idle cycles inside frames around beats 1, 2 and 3
-   * - ``bypass``
+   * - ``counter_bypass``
      - Host reads and clears at many offsets from updates of the same
        stream, back-to-back frames under host polling
    * - ``fragments``
      - Fragmented and unfragmented IPv4 datagrams of one flow
-   * - ``init``
+   * - ``init_traffic``
      - ``rst_n`` released in mid-traffic, with a table write and a counter
        read during initialisation
    * - ``ecc``
@@ -917,13 +920,18 @@ manual defines them, and it tests each partition where it stands.
        read and clear, a poisoned count beside clean streams of its half,
        and a clear that meets an update of its stream while an injection
        waits
-   * - ``table``
+   * - ``tables``
      - Writes and reads of both ways, the stash and the destination table,
        every key type and priority, unmatched destinations, unmapped
-       addresses and the top registers
-   * - ``backpressure``
+       addresses and the top registers, and stream table writes that race
+       the key reads of error frames (each descriptor must be an outcome
+       that the interface manual allows, and all frames and the command
+       must agree on one landing cycle)
+   * - ``drops_aborts``
      - Lane backpressure, descriptor FIFO drops, aborts, and single-beat
-       frames that start too early inside an open frame
+       frames that start too early inside an open frame. At least 20
+       frames must resolve at a full FIFO in a cycle in which it hands a
+       descriptor on
 
 The bench is run by ``signoff`` on the RTL and on the synthesised and
 final netlists from random start states. ``signoff`` also measures line
