@@ -5,8 +5,8 @@ Marten-RSI is delivered as one hardened block, ``marten_rsi``, a strip
 that contains eight placements of the hardened partition ``rsi_port``. It
 sits between the MAC/PCS row on its south edge and the host queue engine
 on its north edge. Every figure below names the run it comes from: T17m is
-the top's final database, P11c the partition's, S24 the top's latest whole
-``signoff`` run and S22 the partition's. Figures that rest on the fakeram
+the top's final database, P11c the partition's, S29 the top's latest whole
+``signoff`` run and S28 the partition's, both SIGNOFF PASS. Figures that rest on the fakeram
 SRAM models are marked as estimates. The ports and registers are specified
 in the interface manual, and the floorplan, clocking and budgets are
 derived in the design manual.
@@ -272,19 +272,19 @@ from the fakeram models or from the specification's assumed figures.
    * - Analysis
      - VDD
      - VSS
-   * - ``rsi_port`` alone (S22)
+   * - ``rsi_port`` alone (S28)
      - 0.41%
      - 0.45%
-   * - ``marten_rsi`` alone, each partition's 30.23 mW drawn at one row
-       across its centre (S24)
-     - 2.21%, over the top's 2%
-     - 1.91%
+   * - ``marten_rsi`` alone, each partition's 19.44 mW drawn at one row
+       across its centre (S29)
+     - 1.42%
+     - 1.23%
    * - Both grids flat, from the bumps, with the SRAMs at the
        specification's 1.5 and 2.5 mW, 124.0 mW in all (T17m and P11c)
      - 0.60%
      - 1.08%
 
-The power of the workload run is 245.6 mW (S24, estimate).
+The power of the workload run is 159.3 mW (S29, estimate).
 
 Scan and test modes
 -------------------
@@ -413,13 +413,14 @@ them, and every figure that rests on them is an estimate.
        into the read registers, can fail hold, and the early branch then
        has to be set again
    * - Power
-     - A fixed energy per clock edge and no leakage. The partition's
-       30.23 mW (S22) includes 15.2 mW of model power and the 11 mW a
-       partition that ``signoff`` adds for the macros
+     - A fixed energy per clock edge and a fixed leakage. Each SRAM
+       counts 2.53 mW of model power in the partition's 19.44 mW (S28),
+       and ``signoff`` adds 0.1 mW to each way, so that every macro counts
+       at least the specification's 1.5 mW (bank) or 2.5 mW (way)
      - Every power and IR drop figure is an estimate
    * - Layout
      - No GDS. The SRAM cells are empty in the block's GDS, which is how
-       DRC and LVS read them (S22, S24)
+       DRC and LVS read them (S28, S29)
      - The chip's SRAM layout must be merged in, and DRC and LVS run
        again with it
 
@@ -465,12 +466,7 @@ instance's SPEF.
 Known limitations
 -----------------
 
-- The top is not signed off. S24 ended SIGNOFF OPEN with 28 checks
-  passed, and only the top's static IR drop on VDD is open: 2.21% against
-  the top's 2% (estimate). The check draws each partition's power at one
-  row across its centre. The flat analysis of both grids reads 0.60% VDD
-  and 1.08% VSS, within the 3% total.
-- Setup margin is thin at ``scan_out[0]``: +4.1 ps at SS in S24 (+7.0 ps
+- Setup margin is thin at ``scan_out[0]``: +4.1 ps at SS in S29 (+7.0 ps
   flat), because its output budget counts from the top's mean register
   arrival while the path is launched inside ``u_port7``.
 - The views were written with ``scan_en`` left free, as the flow times
@@ -482,7 +478,7 @@ Known limitations
   and the cycle is 10 ns in ``shift``. Chip timing should hold
   ``scan_en`` constant in functional mode.
 - DRC passes with no violation beyond the kit's stock classes, and
-  271,198 stock markers remain (S24).
+  271,198 stock markers remain in the 404 windows that the deck ran on (S29).
 - The SRAMs are untested by scan (see "Scan and test modes").
 
 Estimates

@@ -120,13 +120,78 @@ at 30.23 mW, 1.42% at 19.43 mW). The pending row was removed, so
      - 1.91%
      - 1.23%
 
+Bench
+-----
+
+The top's bench took any descriptor lost under lane backpressure for a
+legal FIFO drop, so the partition's control mutant 103 (``output_free``
+stuck at 0 in the descriptor FIFO's accept) was caught only by the FIFO
+bench, which does not count at a release. The bench now models each
+partition's descriptor FIFO, the merger's skid buffers and each lane's
+output stage as the interface manual gives them ("Descriptor" and
+"Merger"), stepped from the lane pins and each frame's resolve cycle (last
+beat + 3). It predicts every drop and checks every lane beat in its cycle.
+With the mutant, a frame that resolves at a full FIFO in the cycle in which
+the FIFO hands one on is dropped, and the port's next lane beat differs
+from the prediction. ``test=drops_aborts`` makes 63 such frames and fails
+below 20.
+
+.. code-block:: text
+
+   mutant 103 in a scratch copy of the RTL:
+     drops_aborts: lane 0 valid 1, expected port 1 ... (cycle 11568)
+   signoff run (configuration without the extra bench, same name and draw) --only mutants:
+     all 30 of 30 (1 proved equivalent), control 20 of 20, 103 caught by test=drops_aborts
+
+Two partition mutants survived intermediate cases on the way (6 and 23,
+both in the ECC path); the injection sweep was changed, not the draw, and
+both are caught. Table writes that land among a frame's key reads are now
+settled in the interface manual ("Table operations": each key reads in a
+cycle of its own, and each key takes the table as it stood at its read),
+taken into the model with a view a key, and raced in ``test=tables``
+(16 writes against 360 error frames; 5 frames saw a write between two of
+their reads). The 32-bit event counts cannot be preset, so their wrap is
+not tested. Cases were thinned (1,121k to 954k clk cycles over the twelve
+runs, mostly fewer APB accesses) without dropping a check: S28's bench
+runs took 38.4 s of simulation (41 to 42 s before).
+
 Whole runs
 ----------
 
-S26 is ``signoff run signoff/rsi_port.toml -j 6 --record`` on P11c:
-SIGNOFF PASS, 28 passed (setup +32.3 ps, hold +5.1 ps, power 19.429 mW, die
-area 20,435 um2 against the goal of 20,500). S27 is ``signoff run
-signoff/marten_rsi.toml -j 8 --record`` on T17m with S26.
+S26 is ``signoff run signoff/rsi_port.toml -j 6 --record`` on P11c with
+the former bench: SIGNOFF PASS, 28 passed (setup +32.3 ps, hold +5.1 ps,
+power 19.429 mW, die area 20,435 um2 against the goal of 20,500). S27, the
+top's whole run on T17m with S26, passed its first 28 checks (ir at 1.42%
+and 1.23%, setup, hold, mutants, lvs) and was stopped during drc, so
+that the machine could take the runs of the new bench.
+
+S28 is ``signoff run signoff/rsi_port.toml -j 12 --record`` on P11c with
+the new bench: SIGNOFF PASS, 28 passed, power 19.436 mW, mutants 30 of 30
+and control 20 of 20 by the design's own bench alone, line and branch
+coverage 100% (670 and 223 points).
+
+S29 is ``signoff run signoff/marten_rsi.toml -j 12 --record`` on T17m with
+S28: SIGNOFF PASS, 29 passed. Both levels are therefore signed off on the
+current limits, with ``signoff/pending`` empty.
+
+.. code-block:: text
+
+   PASS  ir      drop/VDD 1.424 % (at most 2), 9.97 mV at u_port1 (213.168, 85.32)
+                 drop/VSS 1.228 % (at most 2), 8.6 mV at u_port3 (489.264, 85.317)
+   PASS  goals   die_area_um2 pass 2.0028e+05 (at most 2.005e+05)
+   PASS  levels  rsi_port: build/signoff/rsi_port/report.json says PASS
+   figures: ... power_mw=159.27 ... setup_slack_ns=0.004077 hold_slack_ns=0.006189 ...
+   SIGNOFF PASS marten_rsi: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Mutants at the top caught 30 of 30 and 20 of 20, coverage was 100% (846
+lines, 293 branches), and the bench took 34.9 s of simulation. The drc
+deck ran on 404 of the die's 2,016 windows, with 271,198 markers in 19
+rules that stock blocks break too.
+
+The project's flat IR analysis (``make flat-ir-routed``) was run again on
+T17m's and P11c's final databases at the specification's power (124.0 mW):
+VDD 0.603%, VSS 1.082%, the same as before the change of limits, since it
+takes the SRAMs at the specification's figures in both cases.
 
 Thin margins
 ------------

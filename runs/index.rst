@@ -699,3 +699,63 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 2,898.7
      - :doc:`top_route`
+   * - S25
+     - rsi_port
+     - sign-off on P11c with the corrected SRAM power: 28 passed, failed only record (power 19.43 mW against the 30.23 mW recorded under the former limits)
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`closure`
+   * - S25t
+     - marten_rsi
+     - ``--only power,ir`` on T17m with S25: ir passes (VDD 1.42%, VSS 1.23%), power 159.2 mW
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - 2,898.7
+     - :doc:`closure`
+   * - S26
+     - rsi_port
+     - whole sign-off with ``--record`` on P11c, former bench: SIGNOFF PASS, 28 passed
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`closure`
+   * - S27
+     - marten_rsi
+     - whole sign-off on T17m with S26, former bench: first 28 checks passed, stopped during drc
+     - slack passed (figures not printed)
+     - 0
+     - hold passed
+     - not applicable
+     - stopped
+     - 2,898.7
+     - :doc:`closure`
+   * - S28
+     - rsi_port
+     - whole sign-off with ``--record`` on P11c, the bench with the FIFO and merger model: SIGNOFF PASS, 28 passed
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`closure`
+   * - S29
+     - marten_rsi
+     - whole sign-off with ``--record`` on T17m with S28, the bench with the FIFO and merger model: SIGNOFF PASS, 29 passed (ir 1.42% VDD, 1.23% VSS)
+     - +4.1
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 2,898.7
+     - :doc:`closure`

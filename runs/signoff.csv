@@ -9,7 +9,7 @@ marten_rsi,exceptions,8
 marten_rsi,hold_slack_ns,0.006189
 marten_rsi,max_delays_ns,1.12
 marten_rsi,period_ns,1.12
-marten_rsi,power_mw,245.598
+marten_rsi,power_mw,159.266
 marten_rsi,setup_slack_ns,0.004077
 marten_rsi,synth_cells,17988
 marten_rsi,timed_endpoints,17044
@@ -23,7 +23,7 @@ rsi_port,excepted_endpoints,0
 rsi_port,exceptions,2
 rsi_port,hold_slack_ns,0.005148
 rsi_port,period_ns,1.12
-rsi_port,power_mw,30.2293
+rsi_port,power_mw,19.4363
 rsi_port,setup_slack_ns,0.032344
 rsi_port,synth_cells,25988
 rsi_port,timed_endpoints,21796

@@ -57,8 +57,9 @@ The pictures are drawn from the final databases by `make images`
 
 Slacks, power and IR drop rest on the fakeram SRAM models and are
 estimates. Run names refer to [runs/index.rst](runs/index.rst). S28 and
-S29 are whole `signoff run ... --record` runs of this commit's bench on
-P11c and T17m. Flat figures are `make -k targets-routed` and `make
+S29 are whole `signoff run ... --record` runs on P11c and T17m with the
+RTL, bench and configurations of commit `a8d4259` (S28 started on
+`ff01f81`, whose sign-off inputs are the same). Flat figures are `make -k targets-routed` and `make
 flat-reports` on T17m's netlist and parasitics with P11c's in each
 partition copy; the flat IR figure is `make flat-ir-routed` on T17m's and
 P11c's final databases. The eight placements are compared in
