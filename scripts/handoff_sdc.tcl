@@ -37,4 +37,24 @@ source $root/constraints/$design.sdc
 
 file mkdir [file dirname $output]
 write_sdc -no_timestamp $output
+
+# write_sdc gives the derates of library cells in hash order, one line a corner's library;
+# they commute, so each run of them is sorted to make the file repeat
+set channel [open $output]
+set lines [split [read $channel] \n]
+close $channel
+set sorted {}
+set run {}
+foreach line $lines {
+    if {[string match {set_timing_derate *get_lib_cells*} $line]} {
+        lappend run $line
+        continue
+    }
+    lappend sorted {*}[lsort $run] $line
+    set run {}
+}
+lappend sorted {*}[lsort $run]
+set channel [open $output w]
+puts -nonewline $channel [join $sorted \n]
+close $channel
 puts "handoff sdc: $design $::SIGNOFF_MODE written to $output"
