@@ -220,3 +220,24 @@ Partition ECO stage
 The partition's trial ECO on the routed database (``make flow-port-eco``)
 never fed the final database, and the partition meets setup and hold
 without it, so the stage and its script were taken out of the flow.
+
+Hand-off set
+------------
+
+``make handoff`` gathers both levels' views, one resolved SDC a mode and
+the flat timing reports into ``build/handoff``, and ``make handoff-check``
+compares the set with ``handoff/manifest.csv``, the pin order with the
+final databases and the partition budgets with the configuration, the plan
+and the SDCs. The first whole check on S28 and S29 failed on the manifest:
+
+.. code-block:: text
+
+   < rsi_port/rsi_port_func.sdc,258764,91bc59c1...
+   > rsi_port/rsi_port_func.sdc,258764,46ad8826...
+
+The two SDCs held the same lines in another order. ``write_sdc`` writes the
+derates of library cells in hash order, one line for each corner's library.
+These lines commute, so ``scripts/handoff_sdc.tcl`` now sorts each run of
+them, and all four SDCs came out byte for byte the same from two further
+sessions. The manifest was written again with the flat timing reports in
+the set (88 files).
