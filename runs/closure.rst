@@ -241,3 +241,13 @@ These lines commute, so ``scripts/handoff_sdc.tcl`` now sorts each run of
 them, and all four SDCs came out byte for byte the same from two further
 sessions. The manifest was written again with the flat timing reports in
 the set (88 files).
+
+Release bars
+------------
+
+S30 and S31 are ``signoff run ... --release`` at each level on the same
+layouts in the working build (``-j 8`` and ``-j 12``, each with its own
+``--out``), ahead of the release run from a clean clone. S30 gave SIGNOFF
+PASS with 29 passed, its record check comparing every figure with S28's.
+S31 gave SIGNOFF PASS on T17m with S28, 30 passed, its record check
+comparing every figure with S29's.

@@ -759,3 +759,23 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 2,898.7
      - :doc:`closure`
+   * - S30
+     - rsi_port
+     - ``signoff run --release`` on P11c in the working build (not a clean clone): SIGNOFF PASS, 29 passed (record compared with S28)
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`closure`
+   * - S31
+     - marten_rsi
+     - ``signoff run --release`` on T17m with S28 in the working build: SIGNOFF PASS, 30 passed (record compared with S29)
+     - +4.1
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 2,898.7
+     - :doc:`closure`

@@ -18,9 +18,11 @@ Both levels are signed off on the specification's current limits:
 S28, on T17m), and the project's own checks pass on the same layouts.
 `signoff/pending` is empty. The layouts are those that `make -j2 signoff`
 rebuilt from a clean clone of `07a0bfa` (P11c, T17c), with the top's M9
-straps under the bumps added in its final stage (T17m). This is not yet a
-release: the release run (`make signoff` whole on a clean clone, then
-`signoff run --release` at each level) has not been made on this commit.
+straps under the bumps added in its final stage (T17m). `signoff run
+--release` also passed on these layouts in the working build (S30 for the
+partition, S31 for the top). This is not yet a release: the release run
+(`make signoff` whole on a clean clone, then `signoff run --release` at
+each level) has not been made on this commit.
 
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
