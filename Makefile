@@ -62,8 +62,13 @@ bump-sources: flow-top-final
 # level, then the project's own checks on the routed design. The partition's sign-off runs
 # beside the top's flow (make -j2 signoff); the top's reads the partition's power from it.
 # A level that fails goes on to the rest, and the target fails at the end unless both
-# levels give SIGNOFF PASS and every own check passes.
-SIGNOFF_JOBS ?= 6
+# levels give SIGNOFF PASS and every own check passes. The partition's sign-off shares the
+# machine with the top's flow (eight threads); the top's has it alone. The own checks on the
+# routed design run three at a time (two threads each): scan shift, targets and flat IR
+# write folders of their own, and the hand-off set reads the flat IR report, so it comes last.
+SIGNOFF_PORT_JOBS ?= 6
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_SCRIPT_JOBS ?= 3
 SIGNOFF_VERDICTS := build/signoff/verdicts.txt
 
 signoff: signoff-top
@@ -77,17 +82,15 @@ signoff: signoff-top
 
 signoff-port: flow-port-views
 	mkdir -p build/signoff
-	-set -o pipefail; signoff run signoff/rsi_port.toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/rsi_port.log
+	-set -o pipefail; signoff run signoff/rsi_port.toml -j $(SIGNOFF_PORT_JOBS) --record | tee build/signoff/rsi_port.log
 
 signoff-top: signoff-port flow-top-final
-	-set -o pipefail; signoff run signoff/marten_rsi.toml -j $(SIGNOFF_JOBS) --record | tee build/signoff/marten_rsi.log
+	-set -o pipefail; signoff run signoff/marten_rsi.toml -j $(SIGNOFF_TOP_JOBS) --record | tee build/signoff/marten_rsi.log
 
 signoff-scripts:
-	$(MAKE) --no-print-directory scan-shift-routed
-	$(MAKE) --no-print-directory targets-routed
-	$(MAKE) --no-print-directory flat-ir-routed
+	$(MAKE) --no-print-directory -j$(SIGNOFF_SCRIPT_JOBS) scan-shift-routed targets-routed flat-ir-routed
 	$(MAKE) --no-print-directory xcheck
-	$(MAKE) --no-print-directory handoff-check
+	$(MAKE) --no-print-directory -j$(SIGNOFF_SCRIPT_JOBS) handoff-check
 
 # hand-off views of both levels: GDS, LEF, Liberty and SPEF a corner, netlist and SDC
 views: flow-port-views flow-top-views
