@@ -280,7 +280,7 @@ from the fakeram models or from the specification's assumed figures.
      - 1.42%
      - 1.23%
    * - Both grids flat, from the bumps, with the SRAMs at the
-       specification's 1.5 and 2.5 mW, 124.0 mW in all (T17m and P11c)
+       specification's 1.5 and 2.5 mW, 124.1 mW in all (T17m and P11c)
      - 0.60%
      - 1.08%
 

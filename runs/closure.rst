@@ -189,9 +189,12 @@ deck ran on 404 of the die's 2,016 windows, with 271,198 markers in 19
 rules that stock blocks break too.
 
 The project's flat IR analysis (``make flat-ir-routed``) was run again on
-T17m's and P11c's final databases at the specification's power (124.0 mW):
-VDD 0.603%, VSS 1.082%, the same as before the change of limits, since it
-takes the SRAMs at the specification's figures in both cases.
+T17m's and P11c's final databases, with the cell power of S28 and S29 and
+the SRAMs at the specification's figures (124.105 mW in all): VDD 0.603%,
+VSS 1.082%, the same drops as before the change of limits, since it takes
+the SRAMs at the specification's figures in both cases. The first report
+after the change had been made on the cell power of an earlier power run
+(124.0 mW, the same drops); see "Hand-off set".
 
 Thin margins
 ------------
@@ -241,6 +244,22 @@ These lines commute, so ``scripts/handoff_sdc.tcl`` now sorts each run of
 them, and all four SDCs came out byte for byte the same from two further
 sessions. The manifest was written again with the flat timing reports in
 the set (88 files).
+
+The parallel own checks of ``make signoff`` were tried on S28 and S29 in
+the working build (``make -k signoff-scripts``, three jobs): scan shift,
+targets, flat timing, flat IR, the four-state check and the pin and
+budget checks passed, and the manifest check failed on one file:
+
+.. code-block:: text
+
+   < flat_reports/tables/placements.inc,12058,b3f5e019...
+   > flat_reports/tables/placements.inc,12058,9d638805...
+
+The placement table gives the flat IR analysis's total power, and the
+flat IR report that the manifest had been written from was older than S28
+and S29's power runs: it read 124.0 mW, the new one 124.105 mW (124.1),
+with every node's drop unchanged. The manifest and the committed tables
+(``make flat-handoff``) were written again from the new report.
 
 Release bars
 ------------

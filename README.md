@@ -82,7 +82,7 @@ P11c's final databases. The eight placements are compared in
 | Tap arrival spread, both corners | within 15 ps | 5.7 ps flat at SS, 5.5 ps at FF | same |
 | Hold buffers | under 10% of cell area | 6.89% rsi_port, 5.59% marten_rsi, 6.80% flat | P11c, T17m |
 | Power (estimate) | none | 19.43 mW a partition, 159.2 mW the top with its eight partitions (workload, TT) | S28, S29 |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone: VDD 0.41%, VSS 0.45%. marten_rsi alone, each partition's 19.43 mW drawn at one row across its centre: VDD 1.42%, VSS 1.23%. Flat, both grids (SRAMs at the specification's 1.5 and 2.5 mW, 124.0 mW in all): VDD 0.60%, VSS 1.08% | S28, S29, `make flat-ir-routed` on T17m and P11c |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone: VDD 0.41%, VSS 0.45%. marten_rsi alone, each partition's 19.43 mW drawn at one row across its centre: VDD 1.42%, VSS 1.23%. Flat, both grids (SRAMs at the specification's 1.5 and 2.5 mW, 124.1 mW in all): VDD 0.60%, VSS 1.08% | S28, S29, `make flat-ir-routed` on T17m and P11c |
 
 ## Status
 
