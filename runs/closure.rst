@@ -270,3 +270,60 @@ layouts in the working build (``-j 8`` and ``-j 12``, each with its own
 PASS with 29 passed, its record check comparing every figure with S28's.
 S31 gave SIGNOFF PASS on T17m with S28, 30 passed, its record check
 comparing every figure with S29's.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``6e207b9``. The release run was made in a clean
+clone of the repository with an empty build folder under ``/var/cache``.
+The clone was made at ``70642ae`` (the split job counts of ``make
+signoff``) and moved on to ``6e207b9`` at 17:56, while the partition was
+in detailed routing and before any sign-off run; ``6e207b9`` changes only
+the hand-off manifest, the committed flat tables and text, which no flow
+stage reads (see "Hand-off set").
+
+``make -j2 signoff`` ran from 16:53 to 21:54 (5 h 0 min 32 s wall), exit 0:
+
+.. code-block:: text
+
+   partition  synth 16:55, place 16:59, tree 17:03, global route 17:15,
+              detailed route 18:39, final 18:43, views 18:47
+   top        synth 17:02, place 17:07, tree 19:04, global route 19:14,
+              detailed route 19:58, final 20:06
+   S32        signoff run signoff/rsi_port.toml -j 6 --record, 18:47 to 19:19
+   S33        signoff run signoff/marten_rsi.toml -j 12 --record, 20:06 to 21:08
+   own checks 21:08 to 21:54, three jobs at a time
+
+   check_targets: PASS
+   SCAN SHIFT PASS: rsi_port, 4 chains
+   SCAN SHIFT PASS: marten_rsi, 5 chains
+   clock_report and flat_timing, slow and fast, func and shift: PASS (8 sessions)
+   flat ir: PASS at 124.105 mW
+   XCHECK PASS: 2710 clk and 304 pclk cycles checked, 0 unknowns during initialisation, ...
+   handoff budgets check: PASS
+   handoff pins check: PASS
+   handoff manifest check: PASS
+   rsi_port: SIGNOFF PASS rsi_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   marten_rsi: SIGNOFF PASS marten_rsi: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The partition's stage keys equal those of the working build, and its
+final netlist and views are the same files. The top's keys from the clock
+tree on differ, since they hash the partition views' content and the GDS
+carries its dates, but its final netlist is the same file as T17m's, and
+the manifest check found all 88 hand-off files equal to the committed
+manifest (GDS dates and SPEF date lines aside, as the manifest states).
+S32 and S33 gave every figure of S28 and S29 (``runs/signoff.csv`` came
+out unchanged): partition setup +32.3 ps, hold +5.1 ps at FF, 19.436 mW;
+top setup +4.1 ps at SS on ``scan_out[0]``, hold +6.2 ps at FF, IR
+1.424% VDD and 1.228% VSS, 159.27 mW, die 200,283 um2; mutants 30 of 30
+and 20 of 20 and coverage 100% at both levels.
+
+S34 is ``signoff run signoff/rsi_port.toml -j 6 --release --out
+build/release/rsi_port`` in the same clone and build, 19:19 to 19:49,
+beside the top's flow: SIGNOFF PASS, 29 passed, the record check
+comparing 16 figures with ``runs/signoff.csv``. S35 is ``signoff run
+signoff/marten_rsi.toml -j 8 --release --out build/release/marten_rsi``,
+21:08 to 22:29, beside the own checks until 21:54: SIGNOFF PASS, 30
+passed, the record check comparing 17 figures with ``runs/signoff.csv``.
+Both levels of release 1.0 therefore pass ``make signoff`` and the
+release bars, with nothing open in ``signoff/pending``.

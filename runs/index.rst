@@ -779,3 +779,43 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 2,898.7
      - :doc:`closure`
+   * - S32
+     - rsi_port
+     - ``make -j2 signoff`` in a clean clone of release 1.0 (``6e207b9``): the partition rebuilt from the committed files to P11c's netlist, then ``signoff run -j 6 --record``: SIGNOFF PASS, 28 passed, every figure as S28
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`closure`
+   * - S33
+     - marten_rsi
+     - the same ``make -j2 signoff``: the top rebuilt to T17m's netlist on S32's partition, then ``signoff run -j 12 --record``: SIGNOFF PASS, 29 passed (ir 1.42% VDD, 1.23% VSS), every figure as S29; own checks and hand-off checks all pass
+     - +4.1
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 2,898.7
+     - :doc:`closure`
+   * - S34
+     - rsi_port
+     - ``signoff run --release`` in the same clone and build: SIGNOFF PASS, 29 passed (record compared)
+     - +32.3
+     - 0
+     - +5.1 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.1
+     - :doc:`closure`
+   * - S35
+     - marten_rsi
+     - ``signoff run --release`` in the same clone and build with S32: SIGNOFF PASS, 30 passed (record compared)
+     - +4.1
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 2,898.7
+     - :doc:`closure`

@@ -12,17 +12,23 @@ lanes to the host queue engine.
 
 ![marten_rsi placed](runs/marten_rsi_place.png)
 
-Both levels are signed off on the specification's current limits:
-`signoff run` gave SIGNOFF PASS for the partition `rsi_port` (run S28,
-28 checks passed on P11c) and for the top `marten_rsi` (run S29, with
-S28, on T17m), and the project's own checks pass on the same layouts.
-`signoff/pending` is empty. The layouts are those that `make -j2 signoff`
-rebuilt from a clean clone of `07a0bfa` (P11c, T17c), with the top's M9
-straps under the bumps added in its final stage (T17m). `signoff run
---release` also passed on these layouts in the working build (S30 for the
-partition, S31 for the top). This is not yet a release: the release run
-(`make signoff` whole on a clean clone, then `signoff run --release` at
-each level) has not been made on this commit.
+**Release 1.0** is commit `6e207b9`. In a clean clone of it, `make -j2
+signoff` rebuilt both levels from the committed files to GDS, views and
+the hand-off set, gave SIGNOFF PASS at both levels (run S32, `rsi_port`,
+28 passed; run S33, `marten_rsi` with S32, 29 passed), and passed every
+own check on the routed design: scan shift of all chains, the target
+checks and flat timing, flat IR, the four-state reset check, and the
+hand-off checks (manifest of 88 files, pin order of both levels, partition
+budgets). `signoff run --release` then gave SIGNOFF PASS at both levels on
+the same build (S34, `rsi_port`, 29 passed; S35, `marten_rsi` with S32, 30
+passed), each comparing its figures with `runs/signoff.csv`. The rebuilt
+layouts are those of P11c and T17m (the same final netlists, and the same
+hand-off set by the manifest, dates aside), and every figure equals S28's
+and S29's. The clone was made at `70642ae` and moved on to `6e207b9`
+before its first sign-off run; that commit changes only the manifest, the
+flat tables and text, which no flow stage reads. `signoff/pending` is
+empty. The run is recorded in
+[runs/closure.rst](runs/closure.rst), "Release 1.0".
 
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
@@ -61,7 +67,8 @@ Slacks, power and IR drop rest on the fakeram SRAM models and are
 estimates. Run names refer to [runs/index.rst](runs/index.rst). S28 and
 S29 are whole `signoff run ... --record` runs on P11c and T17m with the
 RTL, bench and configurations of commit `a8d4259` (S28 started on
-`ff01f81`, whose sign-off inputs are the same). Flat figures are `make -k targets-routed` and `make
+`ff01f81`, whose sign-off inputs are the same); the release runs S32 to
+S35 on the rebuilt layouts gave the same figures. Flat figures are `make -k targets-routed` and `make
 flat-reports` on T17m's netlist and parasitics with P11c's in each
 partition copy; the flat IR figure is `make flat-ir-routed` on T17m's and
 P11c's final databases. The eight placements are compared in
@@ -92,12 +99,13 @@ of both levels, the self-checking testbench (passing at both levels in
 levels (30 of 30 and 20 of 20, with the partition's control mutant 103
 caught by the design's own bench), the four-state reset check, the
 constraints of both levels in both modes, the scan shift simulation of
-every chain of both levels (the partition's in CI), both levels rebuilt
-from a clean checkout to GDS and views by `make -j2 signoff`, whole
-`signoff` runs with SIGNOFF PASS at both levels (S28, S29), flat timing
-and every target check on the routed design, and the hand-off set (`make
-handoff`: views, resolved SDCs, flat timing reports, the manifest, the pin
-order and the partition budgets, checked by `make handoff-check`).
+every chain of both levels (the partition's in CI), whole `signoff` runs
+with SIGNOFF PASS at both levels (S28, S29), flat timing and every target
+check on the routed design, the hand-off set (`make handoff`: views,
+resolved SDCs, flat timing reports, the manifest, the pin order and the
+partition budgets, checked by `make handoff-check`), and release 1.0:
+`make -j2 signoff` whole in a clean clone (S32, S33) and `signoff run
+--release` at both levels (S34, S35).
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Five changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -123,13 +131,15 @@ top strip that follows with 12 um channels and bands is 8 x 126.14 + 9 x
 
 Open:
 
-- Release 1.0: `make signoff` whole on a clean clone of the release
-  commit, and `signoff run --release` at each level, are still to be run.
 - Thin margins that pass (`runs/closure.rst`, "Thin margins"): setup
   +4.1 ps at SS on `scan_out[0]`, launched on the falling edge from
   `u_port7`'s last lockup latch; hold +5.1 ps at FF from `rst_n` inside the
   partition; flat hold +5.4 ps at FF on a shift hop inside each partition.
   Each cure rebuilds at least one level, so they stand as they are.
+- The known weaknesses below: destination-table writes among a frame's
+  reads, the bench's fixed `pclk` start phase, the untested wrap of the
+  32-bit counts, the `scan_en` arcs in the top's Liberty views and equal
+  SPEF corners. None fails a check; each is open with its reason there.
 
 Known weaknesses: the top's bench sees neither the partitions' descriptor
 pins nor the cycle in which a host command reaches a partition. It
@@ -203,6 +213,19 @@ partition's four scan chains. Other targets:
 
 `build/` holds every generated file and can be deleted; `make` rebuilds it
 from the committed files.
+
+To rebuild release 1.0 and sign it off as in runs S32 to S35 (about five
+hours on 15 cores; the flow runs at eight threads a level, which keeps the
+layouts the same as the recorded ones):
+
+    git clone <repository> marten-rsi && cd marten-rsi && git checkout 6e207b9
+    make -j2 signoff
+    signoff run signoff/rsi_port.toml -j 6 --release --out build/release/rsi_port
+    signoff run signoff/marten_rsi.toml -j 8 --release --out build/release/marten_rsi
+
+`make signoff` fails unless both levels give SIGNOFF PASS and every own
+check passes; the hand-off set is then in `build/handoff/`, equal to
+`handoff/manifest.csv`.
 
 ## Layout of the repository
 
