@@ -5,6 +5,7 @@ module marten_rsi_tb;
   // clocks
   real period_ns;
   real pclk_phase_ns;
+  bit phase_drawn = 1'b0;
   bit clk;
   bit pclk;
 
@@ -15,8 +16,11 @@ module marten_rsi_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // The phase is drawn after the seed is taken, in the case interpreter's initial block, so
+  // this clock waits for it instead of reading it at time 0.
   initial begin
     pclk = 1'b0;
+    wait (phase_drawn);
     #(pclk_phase_ns);
     forever #5.0 pclk = ~pclk;
   end
@@ -1103,6 +1107,8 @@ module marten_rsi_tb;
       seed = 1;
     void'($urandom(seed));
     pclk_phase_ns = real'($urandom % 1000) / 100.0;
+    phase_drawn = 1'b1;
+    $display("pclk start phase %0.2f ns, seed %0d", pclk_phase_ns, seed);
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       watchdog_cycles = 400000;
     path = {"tests/cases/", test_name, ".txt"};
