@@ -579,12 +579,13 @@ the frame's start beat at the pins in cycle *s* and its beat 2 in cycle
 *b*, the null key reads in cycle *s* + 2, the source key in *s* + 3 and
 the IP key in *b* + 2, which is *s* + 4 unless idle cycles come before
 beat 2. A table write lands at the end of one cycle, and a key that reads
-in a later cycle sees it. A stash write lands in the cycle in which the
-command reaches the table, whatever the keys read. A way write lands in
-the first cycle from then on in which no key reads the table, so it never
-falls between the null and source reads of a frame, nor between its
-source and IP reads unless idle cycles delay beat 2. Every write lands
-after the APB transfer of ``TABLE_CMD`` starts and before it completes.
+in a later cycle sees it. A stash or destination write lands in the cycle
+in which the command reaches the table, whatever the frames read. A way
+write lands in the first cycle from then on in which no key reads the
+table, so it never falls between the null and source reads of a frame,
+nor between its source and IP reads unless idle cycles delay beat 2.
+Every write lands after the APB transfer of ``TABLE_CMD`` starts and
+before it completes.
 
 Each key's outcome is that of the table as it stood at its read, and the
 frame resolves from these outcomes as usual. A frame whose reads straddle
@@ -594,6 +595,19 @@ and is rewritten with a null-key entry between the frame's null and IP
 reads is missed by both keys. A host that moves a key's stream to an
 entry of another key type writes the new entry into a free slot first and
 empties the old one afterwards, so that every frame finds one of them.
+
+A frame reads the destination table once, in cycle *b*, and takes from
+that one read both whether it forms an IP key and the tag. It sees a
+destination write that lands at the end of cycle *b* − 1 or earlier. A
+write that lands at the end of cycle *b* or *b* + 1 comes after this read
+but before the IP key reads the stream table in *b* + 2, so the frame
+forms its IP key, or none, from the old entry. Each frame therefore takes
+the destination table whole, either as it stood before the write or after
+it. To add an IP stream the host writes its stream table entry first and
+its destination entry afterwards, and to remove one it empties the
+destination entry first. Every frame that forms the IP key then finds its
+stream table entry, because the next table write needs an APB transfer of
+its own and lands well after *b* + 2.
 
 Counter operations
 ^^^^^^^^^^^^^^^^^^

@@ -923,8 +923,8 @@ every drop at a full FIFO and every lane beat in its cycle.
    * - ``tables``
      - Writes and reads of both ways, the stash and the destination table,
        every key type and priority, unmatched destinations, unmapped
-       addresses and the top registers, and stream table writes that race
-       the key reads of error frames (each descriptor must be an outcome
+       addresses and the top registers, and stream and destination
+       table writes raced by error frames (each descriptor must be an outcome
        that the interface manual allows, and all frames and the command
        must agree on one landing cycle)
    * - ``drops_aborts``

@@ -7,7 +7,7 @@ so a case never depends on how long a host access takes in the design.
 import copy
 import random
 
-from rsi_model import (Port, KEY_NULL, KEY_SOURCE, KEY_IP, probe_cycles, TOP_ID, STATUS, TABLE_CMD, TABLE_DATA0, COUNTER_CMD, FRAMES_OUT,
+from rsi_model import (Port, KEY_NULL, KEY_SOURCE, KEY_IP, probe_cycles, destination_cycle, TOP_ID, STATUS, TABLE_CMD, TABLE_DATA0, COUNTER_CMD, FRAMES_OUT,
                        FIFO_DROPS, EVENT_REGISTERS, TOP_STATUS, SCRATCH, RESET_EVENTS, read_mask,
                        entry_word, hash0, hash1, dest_word, TARGET_WAY0, TARGET_WAY1, TARGET_DEST)
 
@@ -143,8 +143,8 @@ class Case:
     def frame(self, port, at, header, length, error_beat=0, gaps=None, sop=True, eop=True,
               last_bytes=None, nbeats=None, absolute=None, race=None):
         """Schedules a frame at cycles after the port's last beat (or now), or at an absolute
-        time; returns the descriptor high bits or None.  race is (old port, write number, way
-        write) for a frame whose probes may straddle that table write."""
+        time; returns the descriptor high bits or None.  race is (old port, write number, target)
+        for a frame whose reads may straddle that table write."""
         if absolute is None:
             self.order()
         assert not self.time_unknown
@@ -200,9 +200,9 @@ class Case:
         header_hex = "".join("%02x" % byte for byte in header.data)
         if race is not None:
             assert outcome is not None
-            old, write, way = race
+            old, write, target = race
             tokens = []
-            for low, high, descriptor, mixed in self.race_outcomes(model, old, way, header, length,
+            for low, high, descriptor, mixed in self.race_outcomes(model, old, target, header, length,
                                                                     error_beat != 0, gaps, outcome):
                 tokens += [low, high, "%x" % descriptor, int(mixed)]
             count = len(tokens) // 4
@@ -216,23 +216,30 @@ class Case:
             self.descriptors += 1
         return outcome
 
-    def race_outcomes(self, new, old, way, header, length, error, gaps, outcome):
-        """The outcomes of a frame whose probes read in the cycles of probe_cycles, for a table
-        write that lands at the end of cycle c from the start beat: a probe reads the new table
-        when it reads after c.  A way write never lands in a probe's cycle.  Returns the
-        outcomes, each with the range of c that gives it and whether that range lies strictly
-        between the frame's first and last probe."""
-        cycles = probe_cycles(gaps)
-        order = [KEY_NULL, KEY_SOURCE] + ([KEY_IP] if (outcome >> 61) & 1 else [])
-        reads = [cycles[key_type] for key_type in order]
+    def race_outcomes(self, new, old, target, header, length, error, gaps, outcome):
+        """The outcomes of a frame for a table write that lands at the end of cycle c from the
+        start beat: a read sees the new table when it comes after c.  The keys read the stream
+        table in the cycles of probe_cycles, and a way write never lands in one of them.  The
+        destination table is read once, in the cycle of destination_cycle, and a destination
+        write lands in any cycle.  Returns the outcomes, each with the range of c that gives it
+        and whether that range lies strictly between the frame's first and last read."""
+        way = target in (TARGET_WAY0, TARGET_WAY1)
+        if target == TARGET_DEST:
+            order = ["destination"]
+            reads = [destination_cycle(gaps)]
+        else:
+            cycles = probe_cycles(gaps)
+            order = [KEY_NULL, KEY_SOURCE] + ([KEY_IP] if (outcome >> 61) & 1 else [])
+            reads = [cycles[key_type] for key_type in order]
         merged = []
         for seen_old in range(len(order) + 1):
             low = reads[seen_old - 1] + int(way) if seen_old else -RACE_OPEN
             high = reads[seen_old] - 1 if seen_old < len(order) else RACE_OPEN
             if low > high:
                 continue
-            views = {key_type: old if index < seen_old else new for index, key_type in enumerate(order)}
-            descriptor = copy.deepcopy(new).frame(header.data, length, error, views)[0]
+            views = {item: old if index < seen_old else new for index, item in enumerate(order)}
+            destination = views.pop("destination", new)
+            descriptor = copy.deepcopy(new).frame(header.data, length, error, views, destination)[0]
             mixed = 0 < seen_old < len(order)
             if merged and merged[-1][2] == descriptor:
                 merged[-1] = (merged[-1][0], high, descriptor, merged[-1][3] and mixed)

@@ -3,12 +3,13 @@
 
 import copy
 import os
+import random
 import sys
 
 from rsi_model import (STASH_ENTRIES, KEY_NULL, KEY_SOURCE, KEY_IP, MISSES, CONTROL, TIME_STEP, TABLE_CMD, TABLE_DATA0,
                        COUNTER_CMD, ECC_INJECT, FRAMES_OUT, ECC_CORRECTED, ECC_UNCORRECTABLE, ID, STATUS, TOP_STATUS,
                        SCRATCH, RESET_EVENTS, TARGET_WAY0, TARGET_WAY1, TARGET_STASH, TARGET_DEST, null_key,
-                       source_key, ip_key, hash0, hash1, entry_word, hsiao_decode)
+                       source_key, ip_key, hash0, hash1, entry_word, dest_word, hsiao_decode)
 from case_writer import (Case, FrameBytes, TOP, OK, ERROR, EITHER, RECORD, CORE_RESET_MIN, APB_RESET_MIN,
                          INIT_END)
 
@@ -921,7 +922,8 @@ def tables(case):
     case.frame(port, 6, FrameBytes(0x02EE00000001, 0x02EE00000002, [], 0x88F7, None, rng), 64)
     case.drain()
 
-    race_sweep(case, port)
+    write = race_sweep(case, port)
+    destination_race_sweep(case, port, write)
 
     # timestamps with another step per port
     for other in range(8):
@@ -1033,7 +1035,7 @@ def race_sweep(case, port):
             while time < case.now + 160:
                 gaps = rng.choice([[1, 2], [3, 0], [0, 2], [2, 1]] if way else [[0, 0], [1, 0], [0, 3], [2, 1]])
                 case.frame(port, 0, header(), 64, error_beat=rng.randrange(1, 5), gaps=gaps, absolute=time,
-                           race=(old, write, way))
+                           race=(old, write, target))
                 time = max(time + 6, case.busy_until[port]) + rng.randrange(2)
             case.quiet()
             write += 1
@@ -1042,6 +1044,70 @@ def race_sweep(case, port):
 
     # the outcomes of the race frames decide the miss count, which is cleared unread
     case.apb_write(port, MISSES, 0)
+    case.wait_apb()
+    return write
+
+
+def destination_race_sweep(case, port, write):
+    """Destination writes that land among a run of ip frames of one destination.  Entry 3 turns
+    between two tags, invalid and another vlan, and entry 1 then covers it, so that each write
+    changes whether the frames form an ip key or which tag they take.  Idle cycles before beat 2
+    move a frame's destination read up to 5 cycles past its null read.  The frames carry the mac
+    error flag, so that no outcome is counted, and every outcome hits, so that the miss count
+    stays as the model has it."""
+    # The sweep draws from a generator of its own, so that the rest of the run keeps its draws.
+    rng = random.Random(3)
+    model = case.ports[port]
+    while True:
+        dmac = (rng.getrandbits(46) << 2) | 2
+        vid = rng.randrange(1, 4095)
+        tags = rng.sample(range(4096), 2)
+        address = (rng.getrandbits(32), rng.getrandbits(32), rng.getrandbits(16), rng.getrandbits(16),
+                   rng.randrange(64))
+        keys = [(KEY_IP, ip_key(*address, tag)) for tag in tags] + [(KEY_NULL, null_key(dmac, vid))]
+        try:
+            places = [free_way(case, port, key_type, key) for key_type, key in keys]
+        except RuntimeError:
+            continue
+        indices = [hash0(key_type, key) if where == TARGET_WAY0 else hash1(key_type, key)
+                   for (key_type, key), where in zip(keys, places)]
+        if len(set(zip(places, indices))) == len(keys):
+            break
+    saved = {index: model.dest[index] for index in (1, 3)}
+    streams = rng.sample(range(1, 512), len(keys))
+    for (key_type, key), stream, where in zip(keys, streams, places):
+        case.place(port, key_type, key, stream, rng.randrange(8), where)
+    case.destination(port, 3, dmac, vid, tags[0], changed_only=True)
+
+    def header():
+        ip = {"source": address[0], "destination": address[1], "source_port": address[2],
+              "destination_port": address[3], "dscp": address[4], "flags_offset": 0}
+        return FrameBytes(dmac, (rng.getrandbits(46) << 2) | 2, [(0x8100, rng.randrange(8), vid)], 0x0800, ip,
+                          rng)
+
+    turns = [(3, 1, vid, tags[1]), (3, 0, vid, tags[1]), (3, 1, vid, tags[0]), (3, 1, vid + 1, tags[0]),
+             (3, 1, vid, tags[1]), (1, 1, vid, tags[0]), (1, 0, vid, tags[0]), (3, 0, vid, tags[1])]
+    for index, valid, entry_vid, tag in turns:
+        word = dest_word(valid, dmac, entry_vid, tag)
+        for position in range(4):
+            value = (word >> (32 * position)) & 0xFFFFFFFF
+            if model.table_data[position] != value:
+                case.apb_write(port, TABLE_DATA0 + position, value)
+        case.wait_apb()
+        old = case.race_command(port, TARGET_DEST, index, write)
+        time = case.now + 2
+        while time < case.now + 160:
+            gaps = rng.choice([[0, 0], [1, 0], [0, 2], [2, 1], [3, 0], [1, 4]])
+            case.frame(port, 0, header(), 64, error_beat=rng.randrange(1, 5), gaps=gaps, last_bytes=16,
+                       absolute=time, race=(old, write, TARGET_DEST))
+            time = max(time + 6, case.busy_until[port]) + rng.randrange(2)
+        case.quiet()
+        write += 1
+
+    for index, word in saved.items():
+        case.table_write(port, TARGET_DEST, index, word, changed_only=True)
+    for where, index in zip(places, indices):
+        case.table_write(port, where, index, 0, changed_only=True)
     case.wait_apb()
 
 

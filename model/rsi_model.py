@@ -229,10 +229,11 @@ class Port:
                 return (word >> 60) & 0xFFF
         return None
 
-    def frame(self, header, length, error, views=None):
+    def frame(self, header, length, error, views=None, destination=None):
         """One frame that ends normally.  Returns (descriptor high bits, counted) or None for a runt.
-        views maps a key type to the port whose stream table that key's probe reads, for a frame
-        whose probes straddle a table write."""
+        For a frame whose reads straddle a table write, views maps a key type to the port whose
+        stream table that key's probe reads, and destination is the port whose destination table
+        the frame reads."""
         length = min(length, MAX_LENGTH)
         if length < MIN_FRAME:
             self.events["runt_drops"] += 1
@@ -241,7 +242,7 @@ class Port:
         keys = []
         tag = None
         if fields["ip_candidate"]:
-            tag = self.destination_tag(fields["dmac"], fields["vid"])
+            tag = (destination or self).destination_tag(fields["dmac"], fields["vid"])
         if tag is not None:
             keys.append((KEY_IP, ip_key(fields["source_ip"], fields["destination_ip"],
                                         fields["source_port"], fields["destination_port"],
@@ -389,6 +390,13 @@ def probe_cycles(gaps):
     """Cycles after the start beat in which the null, source and ip keys read the stream table,
     for a frame with gaps[i] idle cycles after beat i."""
     return {KEY_NULL: 2, KEY_SOURCE: 3, KEY_IP: 4 + sum(gaps[:2])}
+
+
+def destination_cycle(gaps):
+    """Cycle after the start beat in which a frame reads the destination table: that of its beat 2
+    at the pins, two cycles before its ip key reads the stream table.  The ip key and its tag both
+    come from this one read."""
+    return 2 + sum(gaps[:2])
 
 
 # masks of the defined bits of each register, for reads

@@ -1162,9 +1162,17 @@ module marten_rsi_tb;
     run_case();
     if (!failed) begin
       print_figures();
-      if (races.size() > 0)
+      if (races.size() > 0) begin
+        longint widest;
+        widest = 0;
+        foreach (landing_low[write])
+          if (landing_high[write] - landing_low[write] + 1 > widest)
+            widest = landing_high[write] - landing_low[write] + 1;
         $display("%0d frames raced table writes, %0d of them saw a write between two of their probes", races.size(),
                  race_mixed);
+        $display("%0d table writes, each placed within %0d cycles by its transfer and frames", landing_low.num(),
+                 widest);
+      end
       $display("%0d clk cycles, %0d latency samples, largest latency %0d, %0d frames resolved at a full FIFO while it offered one",
                cycle, latency_samples, max_latency, full_takes.sum());
       $display("BENCH PASS");
