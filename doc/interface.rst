@@ -598,7 +598,7 @@ empties the old one afterwards, so that every frame finds one of them.
 
 A frame reads the destination table once, in cycle *b*, and takes from
 that one read both whether it forms an IP key and the tag. It sees a
-destination write that lands at the end of cycle *b* − 1 or earlier. A
+destination write that lands at the end of cycle *b* - 1 or earlier. A
 write that lands at the end of cycle *b* or *b* + 1 comes after this read
 but before the IP key reads the stream table in *b* + 2, so the frame
 forms its IP key, or none, from the old entry. Each frame therefore takes

@@ -1055,7 +1055,8 @@ def destination_race_sweep(case, port, write):
     move a frame's destination read up to 5 cycles past its null read.  The frames carry the mac
     error flag, so that no outcome is counted, and every outcome hits, so that the miss count
     stays as the model has it."""
-    # The sweep draws from a generator of its own, so that the rest of the run keeps its draws.
+    # The sweep draws from a generator of its own and names each frame's last byte count, so that the
+    # rest of the run keeps its draws.
     rng = random.Random(3)
     model = case.ports[port]
     while True:

@@ -819,3 +819,43 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 2,898.7
      - :doc:`closure`
+   * - S36
+     - rsi_port
+     - ``signoff run --only lock,design,bench -j 3`` on the release 1.0 bench (``cc71e74``): SIGNOFF PARTIAL, 3 passed, 32.2 s of bench simulation
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`bench_weaknesses`
+   * - S37
+     - rsi_port
+     - the same on the bench with destination-table races and the drawn ``pclk`` phase: SIGNOFF PARTIAL, 3 passed, 36.5 s of bench simulation
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`bench_weaknesses`
+   * - S38
+     - marten_rsi
+     - ``signoff run --only lock,design,bench,coverage,mutants -j 3`` on the same bench: SIGNOFF PARTIAL, 5 passed
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`bench_weaknesses`
+   * - S39
+     - rsi_port
+     - ``signoff run --only lock,design,mutants -j 3`` on the same bench: SIGNOFF PARTIAL, 3 passed, mutants 30 of 30 and control 20 of 20 by the design's own bench alone
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`bench_weaknesses`

@@ -22,6 +22,7 @@ module marten_rsi_tb;
     pclk = 1'b0;
     wait (phase_drawn);
     #(pclk_phase_ns);
+    $display("pclk starts at %0.3f ns, first rises at %0.3f ns (seed %0d)", $realtime, $realtime + 5.0, seed);
     forever #5.0 pclk = ~pclk;
   end
 
@@ -1108,7 +1109,6 @@ module marten_rsi_tb;
     void'($urandom(seed));
     pclk_phase_ns = real'($urandom % 1000) / 100.0;
     phase_drawn = 1'b1;
-    $display("pclk start phase %0.2f ns, seed %0d", pclk_phase_ns, seed);
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       watchdog_cycles = 400000;
     path = {"tests/cases/", test_name, ".txt"};

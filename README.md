@@ -136,10 +136,15 @@ Open:
   `u_port7`'s last lockup latch; hold +5.1 ps at FF from `rst_n` inside the
   partition; flat hold +5.4 ps at FF on a shift hop inside each partition.
   Each cure rebuilds at least one level, so they stand as they are.
-- The known weaknesses below: destination-table writes among a frame's
-  reads, the bench's fixed `pclk` start phase, the untested wrap of the
-  32-bit counts, the `scan_en` arcs in the top's Liberty views and equal
-  SPEF corners. None fails a check; each is open with its reason there.
+- The known weaknesses below: the cycle of a frame's destination-table
+  read, which the top's bench cannot pin, one `pclk` start phase for all
+  sign-off runs, the untested wrap of the 32-bit counts, the `scan_en`
+  arcs in the top's Liberty views and equal SPEF corners. None fails a
+  check; each is open with its reason there. Destination-table writes
+  among a frame's reads and the bench's fixed `pclk` start phase, open at
+  release 1.0, are now specified and tested
+  ([runs/bench_weaknesses.rst](runs/bench_weaknesses.rst), runs S37 to
+  S39).
 
 Known weaknesses: the top's bench sees neither the partitions' descriptor
 pins nor the cycle in which a host command reaches a partition. It
@@ -156,15 +161,23 @@ extra bench. A table write that lands among a frame's key reads is
 checked for consistency only: every frame's descriptor must be an outcome
 that the manual allows, and all frames and the `TABLE_CMD` transfer must
 agree on one landing cycle. The bench cannot choose that cycle, and in
-`test=tables` five of 360 racing frames saw a write between two of their
-reads, none between the null and source reads. Writes to the destination
-table among a frame's reads are neither specified nor tested. The wrap of
-the 32-bit event counts is not tested, since the counts can only be
-cleared and take more than 10^10 cycles to wrap. The bench's random `pclk`
-phase does not take effect (it is drawn after the clock starts), so every
-run starts `pclk` in the same phase, although the phase drifts through
-every value within a run. The top's Liberty views carry `scan_en` setup
-and hold arcs from the flow's SDC, which leaves `scan_en` free
+`test=tables` five of the 360 frames that race stream-table writes saw a
+write between two of their reads, none between the null and source reads.
+Destination-table writes are raced in the same run (8 writes, 174 frames)
+under the rule of the interface manual ("Table operations"): a frame
+reads the table once, in the cycle of its beat 2, and takes the old or the
+new entry whole. Because a frame has only that one read, the bench holds
+each frame to one entry and all frames to one landing cycle, but would
+also pass a design that read the table a fixed number of cycles earlier or
+later. The cycle was read from the RTL and confirmed by a directed
+simulation of the partition alone, which is not part of the bench. The
+wrap of the 32-bit event counts is not tested, since the counts can only be
+cleared and take more than 10^10 cycles to wrap. The bench starts `pclk`
+at a phase drawn from its seed (4.97 ns for seed 1, 9.77 ns for seed 2),
+but `signoff` gives no run a seed, so all its runs start `pclk` at
+4.97 ns, although the phase drifts through every value within a run.
+The top's Liberty views carry `scan_en` setup and hold arcs from the
+flow's SDC, which leaves `scan_en` free
 (integration notes, "Known limitations"). The three SPEF corners of each
 level are equal, since the kit has one set of extraction rules.
 
