@@ -39,7 +39,7 @@ PORT_CTS_KEY := $(call hash,$(PORT_ROUTE_FILES),$(PORT_PLACE_KEY))
 PORT_GRT_KEY := $(call hash,,$(PORT_CTS_KEY))
 PORT_ROUTE_KEY := $(call hash,,$(PORT_GRT_KEY))
 PORT_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/,common/net_names.tcl common/clock_vt.tcl rsi_port/final_pre.tcl),$(PORT_ROUTE_KEY))
-PORT_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl,$(PORT_FINAL_KEY))
+PORT_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/lib_order.py,$(PORT_FINAL_KEY))
 TOP_SYNTH_KEY := $(call hash,$(TOP_OWN_FILES) $(FLOW_COMMON) $(FLOW_DIR)/marten_rsi/config.mk,$(TOP_OWN_FILES) $(FLOW_SETTINGS) $(PORT_ABSTRACT_KEY))
 TOP_FLOORPLAN_FILES := $(addprefix $(FLOW_DIR)/marten_rsi/,size.tcl floorplan.tcl pdn.tcl pdn_vias.tcl scan_stitch.tcl)
 TOP_FLOORPLAN_KEY := $(call hash,$(FLOW_HOOKS) $(TOP_FLOORPLAN_FILES) $(PROJECT_ROOT)/constraints/marten_rsi.sdc $(FLOW_DIR)/common/limits_key.tcl,$(TOP_SYNTH_KEY) $(call limits_key,$(PROJECT_ROOT)/signoff/marten_rsi.limits.toml))
@@ -145,6 +145,7 @@ $(PORT_STAMPS)/views.$(PORT_VIEWS_KEY): | $(PORT_STAMPS)/final.$(PORT_FINAL_KEY)
 			VIEW_CORNER=$$corner VIEW_DIR=$(PORT_VIEWS); \
 		test -s $(PORT_VIEWS)/rsi_port_$$corner.lib; \
 	done
+	python3 $(FLOW_DIR)/common/lib_order.py $(PORT_VIEWS)/*.lib
 	cp $(PORT_RESULTS)/6_final.v $(PORT_RESULTS)/6_final.gds $(PORT_VIEWS)/
 	mkdir -p $(@D) && touch $@
 

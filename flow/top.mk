@@ -45,7 +45,7 @@ TOP_FINAL_KEY := $(call hash,$(addprefix $(FLOW_DIR)/marten_rsi/,final_report.tc
 
 # hand-off views of the routed top, one session a corner, as for the partition
 TOP_VIEWS := $(FLOW_BUILD)/marten_rsi/views
-TOP_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl,$(TOP_FINAL_KEY))
+TOP_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/lib_order.py,$(TOP_FINAL_KEY))
 
 TOP_LATE_STAGES := cts grt route final views
 .PHONY: $(addprefix flow-top-,$(TOP_LATE_STAGES)) $(addprefix top-stage-,$(TOP_LATE_STAGES))
@@ -86,5 +86,6 @@ $(TOP_STAMPS)/views.$(TOP_VIEWS_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_KEY)
 			VIEW_CORNER=$$corner VIEW_DIR=$(TOP_VIEWS); \
 		test -s $(TOP_VIEWS)/marten_rsi_$$corner.lib; \
 	done
+	python3 $(FLOW_DIR)/common/lib_order.py $(TOP_VIEWS)/*.lib
 	cp $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/
 	mkdir -p $(@D) && touch $@
