@@ -10,12 +10,14 @@ include scripts/scan_shift.mk
 include scripts/flat_ir.mk
 include scripts/flat_reports.mk
 include flow/top.mk
+include flow/eco/eco.mk
 include scripts/handoff.mk
 include scripts/unit_cells.mk
 include scripts/images.mk
+include scripts/views_repeat.mk
 
 .PHONY: all cases check-cases bench ci ci-function ci-flow early-port early-top bump-sources clean \
-	signoff signoff-port signoff-top signoff-scripts views
+	signoff signoff-port signoff-top signoff-scripts views signoff-1.0 signoff-eco-port signoff-eco-top
 
 all: flow-port-place
 
@@ -58,20 +60,36 @@ bump-sources: flow-top-final
 	DATABASE=$(TOP_RESULTS)/6_final.odb SOURCES=build/bump_sources.toml openroad -no_splash -exit scripts/bump_sources.tcl
 	cat build/bump_sources.toml
 
-# Every level from the committed files to GDS and its views, the sign-off command on each
-# level, then the project's own checks on the routed design. The partition's sign-off runs
-# beside the top's flow (make -j2 signoff); the top's reads the partition's power from it.
-# A level that fails goes on to the rest, and the target fails at the end unless both
-# levels give SIGNOFF PASS and every own check passes. The partition's sign-off shares the
-# machine with the top's flow (eight threads); the top's has it alone. The own checks on the
-# routed design run three at a time (two threads each): scan shift, targets and flat IR
-# write folders of their own, and the hand-off set reads the flat IR report, so it comes last.
+# Release 1.1: release 1.0 rebuilt from the committed files to GDS and views, the ECO on its
+# partition and its top, the sign-off command on both ECO levels, then the project's own checks
+# on the ECO'd design. The partition's ECO and its sign-off run beside the top's flow (make -j2
+# signoff), with six jobs; the top's sign-off has the machine alone and reads the partition's
+# run. A level that fails goes on to the rest, and the target fails at the end unless both
+# levels give SIGNOFF PASS and every own check passes. signoff-1.0 does the same for release
+# 1.0's own databases, without the ECO.
 SIGNOFF_PORT_JOBS ?= 6
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_SCRIPT_JOBS ?= 3
 SIGNOFF_VERDICTS := build/signoff/verdicts.txt
 
-signoff: signoff-top
+signoff: signoff-eco-top
+	rm -f $(SIGNOFF_VERDICTS)
+	$(MAKE) --no-print-directory -k signoff-scripts-eco || echo "own checks: FAIL" >> $(SIGNOFF_VERDICTS)
+	for level in rsi_port-eco marten_rsi-eco; do \
+		echo "$$level: $$(tail -1 build/signoff/$$level.log)" >> $(SIGNOFF_VERDICTS); \
+	done
+	cat $(SIGNOFF_VERDICTS)
+	! grep -q -v -E "^[a-z_-]+: SIGNOFF PASS " $(SIGNOFF_VERDICTS)
+
+signoff-eco-port: eco-port-views
+	mkdir -p build/signoff
+	-set -o pipefail; signoff run signoff/rsi_port_eco.toml -j $(SIGNOFF_PORT_JOBS) --record | tee build/signoff/rsi_port-eco.log
+
+signoff-eco-top: signoff-eco-port eco-top
+	-set -o pipefail; signoff run signoff/marten_rsi_eco.toml -j $(SIGNOFF_TOP_JOBS) --record | tee build/signoff/marten_rsi-eco.log
+
+# release 1.0: its databases, both levels' sign-off and the own checks on them
+signoff-1.0: signoff-top
 	rm -f $(SIGNOFF_VERDICTS)
 	$(MAKE) --no-print-directory -k signoff-scripts || echo "own checks: FAIL" >> $(SIGNOFF_VERDICTS)
 	for level in rsi_port marten_rsi; do \
