@@ -112,5 +112,5 @@ workload = "test=workload"
 # itself and holds the FIFO to its rule at the pins (the interface manual, "Descriptor").
 [[extra_bench]]
 top = "rsi_port_fifo_tb"
-files = ["tb/rsi_port_fifo_tb.sv"]
+files = ["build/eco/source/tb/rsi_port_fifo_tb.sv"]
 plusargs = ["+test=backpressure"]
