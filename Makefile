@@ -16,6 +16,7 @@ include scripts/unit_cells.mk
 include scripts/images.mk
 include scripts/views_repeat.mk
 include scripts/eco_source.mk
+include scripts/eco_function.mk
 
 .PHONY: all cases check-cases bench ci ci-function ci-flow early-port early-top bump-sources clean \
 	signoff signoff-port signoff-top signoff-scripts views signoff-1.0 signoff-eco-port signoff-eco-top
