@@ -16,7 +16,7 @@ diff -ruN -x __pycache__ a/rtl/port/rsi_lookup.sv b/rtl/port/rsi_lookup.sv
 diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1583,9 +1583,45 @@
+@@ -1583,9 +1583,48 @@
      case.wait_apb()
      traffic(case, port_streams, 20, miss_rate=0.5)
      case.drain()
@@ -49,13 +49,16 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 +            for port in range(8):
 +                case.apb_write(port, CONTROL, queues[port] ^ (7 * round_number))
 +            case.wait_apb()
++            # each frame starts 6 cycles after the one before, or in the cycle after its last beat
 +            for port in range(8):
++                previous = 4
 +                for maker in port_streams[port].makers[:3]:
 +                    for error in (0, 1, 0, 1, 1, 0):
 +                        size = rng.choice([64, 64, 64, 80, 100])
 +                        beats = (size + 15) // 16
-+                        case.frame(port, max(1, 7 - beats), maker(), size,
++                        case.frame(port, max(1, 7 - previous), maker(), size,
 +                                   error_beat=rng.randrange(1, beats + 1) if error else 0)
++                        previous = beats
 +            case.drain()
 +
 +
