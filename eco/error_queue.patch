@@ -16,7 +16,7 @@ diff -ruN -x __pycache__ a/rtl/port/rsi_lookup.sv b/rtl/port/rsi_lookup.sv
 diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -1583,9 +1583,48 @@
+@@ -1650,9 +1650,48 @@
      case.wait_apb()
      traffic(case, port_streams, 20, miss_rate=0.5)
      case.drain()
@@ -68,7 +68,7 @@ diff -ruN -x __pycache__ a/model/gen_cases.py b/model/gen_cases.py
 diff -ruN -x __pycache__ a/model/rsi_model.py b/model/rsi_model.py
 --- a/model/rsi_model.py
 +++ b/model/rsi_model.py
-@@ -259,6 +259,8 @@
+@@ -260,6 +260,8 @@
          else:
              key_type, stream, queue, _ = entry_fields(match)
              hit = 1
@@ -91,8 +91,8 @@ diff -ruN -x __pycache__ a/tb/marten_rsi_tb.sv b/tb/marten_rsi_tb.sv
  module marten_rsi_tb;
  
    // clocks
-@@ -1105,7 +1110,7 @@
-     pclk_phase_ns = real'($urandom % 1000) / 100.0;
+@@ -1111,7 +1116,7 @@
+     phase_drawn = 1'b1;
      if (!$value$plusargs("watchdog=%d", watchdog_cycles))
        watchdog_cycles = 400000;
 -    path = {"tests/cases/", test_name, ".txt"};

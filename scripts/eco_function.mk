@@ -2,7 +2,7 @@
 ECO_FUNCTION_OUT := build/eco/function
 ECO_VERDICTS := $(ECO_FUNCTION_OUT)/verdicts.txt
 ECO_JOBS ?= 3
-ECO_MUTANTS = python3 scripts/eco_mutants.py --source $(ECO_SOURCE) --out build/eco/mutants --jobs $(ECO_JOBS)
+ECO_MUTANTS = python3 scripts/eco_mutants.py --source $(ECO_COPY) --out build/eco/mutants --jobs $(ECO_JOBS)
 
 .PHONY: eco-mutants eco-function
 

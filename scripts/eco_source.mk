@@ -3,7 +3,7 @@ ECO_PATCH := eco/error_queue.patch
 ECO_FOLDERS := rtl model tb doc tests designs
 # the flow settings and constraints that the design descriptions name, copied as they are
 ECO_FLOW_FILES := flow/rsi_port/config.mk flow/marten_rsi/config.mk constraints/rsi_port.sdc constraints/marten_rsi.sdc
-ECO_SOURCE := build/eco/source
+ECO_COPY := build/eco/source
 ECO_EDIT := build/eco/edit
 ECO_CASES := build/eco/cases
 
@@ -13,22 +13,22 @@ ECO_CASES := build/eco/cases
 # always taken, whatever the dates. Patch runs without fuzz, so that a hunk whose context has
 # moved fails as a reject instead of landing near its place.
 eco-source:
-	rm -rf $(ECO_SOURCE) $(ECO_CASES)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_FOLDERS) $(ECO_SOURCE)/
-	cp --parents $(ECO_FLOW_FILES) $(ECO_SOURCE)/
-	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
-	patch -p1 -d $(ECO_SOURCE) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_PATCH)
+	rm -rf $(ECO_COPY) $(ECO_CASES)
+	mkdir -p $(ECO_COPY)
+	cp -r $(ECO_FOLDERS) $(ECO_COPY)/
+	cp --parents $(ECO_FLOW_FILES) $(ECO_COPY)/
+	find $(ECO_COPY) -name __pycache__ -prune -exec rm -rf {} +
+	patch -p1 -d $(ECO_COPY) --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $(ECO_PATCH)
 
 # cases from the patched model, compared with any that the patch carries
 	if grep -q '^+++ b/model/' $(ECO_PATCH); then \
-		python3 $(ECO_SOURCE)/model/gen_cases.py --out $(ECO_CASES) && \
-		if grep -q '^+++ b/tests/cases/' $(ECO_PATCH); then diff -r -q $(ECO_SOURCE)/tests/cases $(ECO_CASES); fi && \
-		rm -rf $(ECO_SOURCE)/tests/cases && mv $(ECO_CASES) $(ECO_SOURCE)/tests/cases; \
+		python3 $(ECO_COPY)/model/gen_cases.py --out $(ECO_CASES) && \
+		if grep -q '^+++ b/tests/cases/' $(ECO_PATCH); then diff -r -q $(ECO_COPY)/tests/cases $(ECO_CASES); fi && \
+		rm -rf $(ECO_COPY)/tests/cases && mv $(ECO_CASES) $(ECO_COPY)/tests/cases; \
 	fi
-	find $(ECO_SOURCE) -name __pycache__ -prune -exec rm -rf {} +
+	find $(ECO_COPY) -name __pycache__ -prune -exec rm -rf {} +
 
-	python3 scripts/eco_designs.py $(ECO_SOURCE) rsi_port marten_rsi
+	python3 scripts/eco_designs.py $(ECO_COPY) rsi_port marten_rsi
 
 # an editable copy with the patch applied, kept out of the tree
 eco-edit:
