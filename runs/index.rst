@@ -859,3 +859,103 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - not run
      - not run
      - :doc:`bench_weaknesses`
+   * - F1
+     - marten_rsi
+     - ``signoff run signoff/marten_rsi_eco.toml --only lock,design,bench -j 3`` on a copy with the release 1.1 RTL line and the 1.0 bench and cases: bench FAIL, 7 of 12 runs
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F2
+     - marten_rsi
+     - ``signoff run signoff/marten_rsi_eco.toml --only lock,design,bench,coverage,mutants -j 3`` on the first patch: SIGNOFF PARTIAL, 5 passed, coverage 100%, mutants 30 of 30 and control 20 of 20
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F3
+     - rsi_port
+     - ``signoff run signoff/rsi_port_eco.toml --only lock,design,bench -j 3`` on the first patch: SIGNOFF PARTIAL, 3 passed
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F4
+     - marten_rsi
+     - ``make eco-mutants`` on the first patch: 37 of 37 mutants of the queue select caught
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F5
+     - marten_rsi
+     - the mutant check on the release 1.1 RTL with the 1.0 bench: FAIL, the copy without a mutant fails ``test=drops_aborts``
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F6
+     - marten_rsi
+     - the mutant check with ``test=workload`` alone: FAIL, 34 of 37 caught
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F7
+     - marten_rsi
+     - F1's command on the corrected patch with release 1.0's ``rsi_lookup.sv``: bench FAIL, 7 of 12 runs
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F8
+     - both
+     - ``make eco-function`` on the corrected patch: both sign-off runs pass as F2 and F3, the mutant check stopped for the rebase
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F9
+     - both
+     - ``make eco-function`` after the rebase onto ``main``: ``marten_rsi-eco`` 5 passed (coverage 100%, mutants 30 of 30 and control 20 of 20), ``rsi_port-eco`` 3 passed, 37 of 37 mutants of the queue select caught
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
+   * - F10
+     - marten_rsi
+     - ``signoff run signoff/marten_rsi.toml --only lock,design,bench -j 3`` on ``main``'s bench after the rebase, for the bench's figures: SIGNOFF PARTIAL, 3 passed, 32.5 s of bench simulation
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco_function`
