@@ -12,6 +12,7 @@ include scripts/flat_reports.mk
 include flow/top.mk
 include flow/eco/eco.mk
 include scripts/handoff.mk
+include scripts/checks_eco.mk
 include scripts/unit_cells.mk
 include scripts/images.mk
 include scripts/views_repeat.mk

@@ -7,7 +7,8 @@ SCAN_PARTITION_DATABASE ?= build/flow/rsi_port/results/asap7/rsi_port/base/3_pla
 SCAN_TOP_DATABASE ?= build/flow/marten_rsi/results/asap7/marten_rsi/base/3_place.odb
 SCAN_PARTITION_NETLIST ?= $(SCAN_DIR)/netlist/rsi_port.v
 SCAN_TOP_NETLIST ?= $(SCAN_DIR)/netlist/marten_rsi.v
-SCAN_SHIFT = python3 scripts/scan_shift.py --kit $(FLOW_HOME)/platforms/asap7 --jobs $(SCAN_THREADS) --seed $(SCAN_SEED)
+SCAN_FLAGS ?=
+SCAN_SHIFT = python3 scripts/scan_shift.py --kit $(FLOW_HOME)/platforms/asap7 --jobs $(SCAN_THREADS) --seed $(SCAN_SEED)$(if $(SCAN_FLAGS), $(SCAN_FLAGS))
 
 .PHONY: scan-shift scan-shift-port scan-shift-top scan-shift-routed
 scan-shift: scan-shift-port scan-shift-top

@@ -357,6 +357,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--chains", action="store_true", help="write each chain's cells in order to OUT/chains.txt")
     arguments = parser.parse_args()
 
     out = Path(arguments.out)
@@ -396,12 +397,14 @@ def main():
         return 1
     expected = {}
     on_chains = 0
+    order = []
     for input_bit, output_bit in chains:
         walk = []
         try:
             start = tracer.trace(top, output_bit, "", walk)
             if start != input_bit:
                 raise ChainError(f"starts at {start}")
+            order += [f"{input_bit} -> {output_bit} {kind} {where}" for kind, where in reversed(walk)]
             flops = sum(kind == "flop" for kind, _ in walk)
             inverted = sum(kind in ("flop", "inverter") for kind, _ in walk) % 2 == 1
             latches = sum(kind == "latch" for kind, _ in walk)
@@ -409,6 +412,8 @@ def main():
             on_chains += flops
         except ChainError as error:
             expected[output_bit] = (None, None, None, str(error))
+    if arguments.chains:
+        (out / "chains.txt").write_text("".join(line + "\n" for line in order))
     longest = max([entry[0] for entry in expected.values() if entry[0] is not None] + [total // len(chains)])
     cycles = 2 * longest + 64
 
