@@ -4,6 +4,8 @@
 # ECO databases and sign-off runs
 ECO_CHECKS_PORT_DATABASE ?= $(ECO_PORT_RESULTS)/6_final.odb
 ECO_CHECKS_TOP_DATABASE ?= $(ECO_TOP_RESULTS)/6_final.odb
+ECO_CHECKS_PORT_VIEWS ?= $(ECO_PORT_VIEWS)
+ECO_CHECKS_TOP_VIEWS ?= $(ECO_TOP_VIEWS)
 ECO_CHECKS_PORT_RUN ?= build/signoff/rsi_port-eco
 ECO_CHECKS_TOP_RUN ?= build/signoff/marten_rsi-eco
 ECO_CHECKS_PORT_POWER ?= $(ECO_CHECKS_PORT_RUN)/power/instances.tsv
@@ -11,7 +13,7 @@ ECO_CHECKS_TOP_POWER ?= $(ECO_CHECKS_TOP_RUN)/power/instances.tsv
 ECO_CHECKS_RUN ?= the netlists and parasitics in $(ECO_CHECKS_PORT_RUN) and $(ECO_CHECKS_TOP_RUN)
 ECO_CHECKS_HANDOFF := handoff/release-1.1
 
-.PHONY: signoff-scripts-eco scan-shift-eco scan-shift-routed-chains scan-chains-eco targets-eco flat-ir-eco flat-reports-eco \
+.PHONY: signoff-scripts-eco scan-shift-eco scan-shift-routed-chains scan-chains-eco scan-chains-compare targets-eco flat-ir-eco flat-reports-eco \
 	xcheck-eco views-eco handoff-eco handoff-check-eco handoff-manifest-eco flat-handoff-eco
 
 signoff-scripts-eco:
@@ -29,12 +31,16 @@ scan-shift-routed-chains:
 
 # The ECO adds no flop and moves none, so every chain must hold the same cells in the same
 # order at both levels.
+ECO_CHECKS_CHAINS_REFERENCE ?= build/scan/routed
 scan-chains-eco: scan-shift-eco scan-shift-routed-chains
+	$(MAKE) --no-print-directory scan-chains-compare
+
+scan-chains-compare:
 	status=0; for level in rsi_port marten_rsi; do \
-		if cmp -s build/scan/routed/$$level/chains.txt build/scan/eco/$$level/chains.txt; then \
+		if cmp -s $(ECO_CHECKS_CHAINS_REFERENCE)/$$level/chains.txt build/scan/eco/$$level/chains.txt; then \
 			echo "scan chains $$level: $$(wc -l < build/scan/eco/$$level/chains.txt) cells, as in release 1.0"; \
 		else \
-			diff build/scan/routed/$$level/chains.txt build/scan/eco/$$level/chains.txt | head -10; \
+			diff $(ECO_CHECKS_CHAINS_REFERENCE)/$$level/chains.txt build/scan/eco/$$level/chains.txt | head -10; \
 			echo "scan chains $$level: FAIL, not release 1.0's"; status=1; \
 		fi; \
 	done; exit $$status
@@ -83,20 +89,20 @@ xcheck-eco:
 
 # The views are the ECO stages' own, which make signoff builds before these checks; they
 # are taken as files here, so that no check starts a flow stage.
-ECO_CHECKS_VIEW_FILES = $(addprefix $(ECO_PORT_VIEWS)/,6_final.gds 6_final.v rsi_port.lef) \
-	$(addprefix $(ECO_TOP_VIEWS)/,6_final.gds 6_final.v marten_rsi.lef) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_PORT_VIEWS)/rsi_port_$(corner).lib $(ECO_TOP_VIEWS)/marten_rsi_$(corner).lib)
+ECO_CHECKS_VIEW_FILES = $(addprefix $(ECO_CHECKS_PORT_VIEWS)/,6_final.gds 6_final.v rsi_port.lef) \
+	$(addprefix $(ECO_CHECKS_TOP_VIEWS)/,6_final.gds 6_final.v marten_rsi.lef) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(ECO_CHECKS_PORT_VIEWS)/rsi_port_$(corner).lib $(ECO_CHECKS_TOP_VIEWS)/marten_rsi_$(corner).lib)
 views-eco: $(ECO_CHECKS_VIEW_FILES)
 	rm -rf build/views_eco
 	mkdir -p build/views_eco
-	cp -r $(ECO_PORT_VIEWS) build/views_eco/rsi_port
-	cp -r $(ECO_TOP_VIEWS) build/views_eco/marten_rsi
+	cp -r $(ECO_CHECKS_PORT_VIEWS) build/views_eco/rsi_port
+	cp -r $(ECO_CHECKS_TOP_VIEWS) build/views_eco/marten_rsi
 
 # The hand-off set of release 1.1 has a manifest of its own. Its pin order and partition
 # budgets are held to release 1.0's committed files, since the ECO may change neither.
 ECO_CHECKS_SET = HANDOFF_DIR=build/handoff_eco HANDOFF_SDC_DIR=build/handoff_sdc_eco HANDOFF_CHECK_DIR=build/handoff_check_eco \
 	HANDOFF_VIEWS_TARGET=views-eco HANDOFF_VIEWS=build/views_eco \
-	HANDOFF_PORT_VIEWS=$(ECO_PORT_VIEWS) HANDOFF_TOP_VIEWS=$(ECO_TOP_VIEWS) HANDOFF_PARTITION_VIEWS=$(ECO_PORT_VIEWS) \
+	HANDOFF_PORT_VIEWS=$(ECO_CHECKS_PORT_VIEWS) HANDOFF_TOP_VIEWS=$(ECO_CHECKS_TOP_VIEWS) HANDOFF_PARTITION_VIEWS=$(ECO_CHECKS_PORT_VIEWS) \
 	PORT_DATABASE=$(ECO_CHECKS_PORT_DATABASE) TOP_DATABASE=$(ECO_CHECKS_TOP_DATABASE) \
 	HANDOFF_PORT_CONFIG=signoff/rsi_port_eco.toml HANDOFF_TOP_CONFIG=signoff/marten_rsi_eco.toml \
 	HANDOFF_FINAL_STAMP=eco-final HANDOFF_REPORTS_DIR=build/flat_reports_eco \
