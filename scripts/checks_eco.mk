@@ -12,9 +12,11 @@ ECO_CHECKS_PORT_POWER ?= $(ECO_CHECKS_PORT_RUN)/power/instances.tsv
 ECO_CHECKS_TOP_POWER ?= $(ECO_CHECKS_TOP_RUN)/power/instances.tsv
 ECO_CHECKS_RUN ?= the netlists and parasitics in $(ECO_CHECKS_PORT_RUN) and $(ECO_CHECKS_TOP_RUN)
 ECO_CHECKS_HANDOFF := handoff/release-1.1
+ECO_CHECKS_HANDOFF_CHECKS := handoff-manifest-check-eco handoff-pins-check-eco handoff-budgets-check-eco
 
 .PHONY: signoff-scripts-eco scan-shift-eco scan-shift-routed-chains scan-chains-eco scan-chains-compare targets-eco flat-ir-eco flat-reports-eco \
-	xcheck-eco views-eco handoff-eco handoff-check-eco handoff-manifest-eco flat-handoff-eco
+	xcheck-eco views-eco handoff-eco handoff-check-eco handoff-manifest-eco flat-handoff-eco \
+	$(ECO_CHECKS_HANDOFF_CHECKS)
 
 signoff-scripts-eco:
 	$(MAKE) --no-print-directory -j$(SIGNOFF_SCRIPT_JOBS) scan-chains-eco targets-eco flat-ir-eco
@@ -114,6 +116,10 @@ handoff-eco:
 
 handoff-check-eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-check $(ECO_CHECKS_SET)
+
+# one check on the set as last built
+$(ECO_CHECKS_HANDOFF_CHECKS): handoff-%-check-eco:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-$*-check $(ECO_CHECKS_SET)
 
 handoff-manifest-eco:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) handoff-manifest $(ECO_CHECKS_SET) HANDOFF_RUN="$(HANDOFF_RUN)"

@@ -222,6 +222,7 @@ partition's four scan chains. Other targets:
 | `make handoff-manifest`, `make handoff-pins`, `make handoff-budgets` | rewrite the committed hand-off files (`HANDOFF_RUN` names the run in the manifest) |
 | `make images` | the layout pictures in `runs/` from the final databases |
 | `make unit-cells` | the top's own synthesised cells by unit (the flow's synthesis, kept hierarchical) |
+| `make signoff-scripts-eco` | the own checks on release 1.1, each in folders of its own beside release 1.0's: scan shift of every chain with the chains compared cell by cell with release 1.0's, the target checks, flat timing and flat IR on the ECO sign-off runs, the four-state check on the changed copy of the RTL, and the hand-off set in `build/handoff_eco/`, checked against `handoff/release-1.1/manifest.csv` and release 1.0's pin order and budgets (`runs/eco_checks.rst`) |
 | `make -j2 signoff` | both levels from the committed files to GDS and views, `signoff run` on each, then the scan shift, target checks, flat timing, flat IR, four-state and hand-off checks on the routed design; fails unless both levels give SIGNOFF PASS and every own check passes |
 
 `build/` holds every generated file and can be deleted; `make` rebuilds it
@@ -251,5 +252,5 @@ check passes; the hand-off set is then in `build/handoff/`, equal to
 | `flow/` | the flow: per-block settings and scripts, driven by `flow/flow.mk` |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | `signoff` configurations and design descriptions |
-| `handoff/` | the committed part of the hand-off set: manifest, pin order, partition budgets, flat timing tables, the eight placements and the H-tree note |
+| `handoff/` | the committed part of the hand-off set: manifest, pin order, partition budgets, flat timing tables, the eight placements and the H-tree note; release 1.1's manifest, flat tables and placements in `handoff/release-1.1/` |
 | `runs/` | run table, run records and layout pictures |
