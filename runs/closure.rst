@@ -325,5 +325,46 @@ comparing 16 figures with ``runs/signoff.csv``. S35 is ``signoff run
 signoff/marten_rsi.toml -j 8 --release --out build/release/marten_rsi``,
 21:08 to 22:29, beside the own checks until 21:54: SIGNOFF PASS, 30
 passed, the record check comparing 17 figures with ``runs/signoff.csv``.
-Both levels of release 1.0 therefore pass ``make signoff`` and the
-release bars, with nothing open in ``signoff/pending``.
+Both levels of release 1.0 passed ``make signoff`` and the release bars
+in that run, with nothing open in ``signoff/pending``. The run does not
+repeat in every build, as the next section shows.
+
+Liberty arc order
+-----------------
+
+A second clean build of ``cc71e74`` with ``make -j2 signoff`` gave both
+levels SIGNOFF PASS with the figures of S32 and S33, and every own check
+passed but the hand-off manifest, which differed in one of 88 files:
+
+.. code-block:: text
+
+   < marten_rsi/marten_rsi_typical.lib,1023487,53e9323d...
+   > marten_rsi/marten_rsi_typical.lib,1023487,49ad24ff...
+
+The two ``timing()`` groups of the top's pin ``rst_n``, one related to
+``pclk`` and one to ``clk``, came out in the other order. The order that
+``write_timing_model`` gives a pin's arcs of different clocks changes
+from session to session, so release 1.0's ``make signoff`` passes only
+when that order happens to match the committed manifest. The partition
+has one clock and was not affected.
+
+Each Liberty view of both levels, at every corner, now passes through
+``flow/common/lib_order.py`` after it is written. It sorts each pin's
+timing groups by related pin and keeps their order within one related
+pin, which the tool writes in a fixed sequence, and it stops if the
+reordered file does not hold the same lines. The partition's views came
+out byte for byte as before, so the top's stage keys, which hash them, are
+unchanged. The top's three views changed order only, and release 1.0's
+manifest was written again for them.
+
+``make views-repeat`` writes every view of both levels twice more from the
+same final databases, each corner in a session of its own, and compares
+each with the built view byte for byte. On P11c and T17m all twelve
+writes were equal, for example:
+
+.. code-block:: text
+
+   views-repeat: rsi_port slow write 2: equal (baf91e0fa7fe)
+   views-repeat: marten_rsi typical write 1: equal (09f95c4c4b1f)
+   views-repeat: marten_rsi typical write 2: equal (09f95c4c4b1f)
+   views-repeat: PASS

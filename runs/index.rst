@@ -959,3 +959,113 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - not run
      - not run
      - :doc:`eco_function`
+   * - E1a
+     - rsi_port
+     - release 1.1 ECO on P11c: incremental global route and ``detailed_route`` on the edited database; stopped after 30 min, since the router had guides for all 31,912 nets
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`eco`
+   * - E1b
+     - rsi_port
+     - every other net special with its wire's shapes: ``DRT-0218`` on the release's guides
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - :doc:`eco`
+   * - E1c
+     - rsi_port
+     - E1b with the held nets' guides cleared: 17 nets routed clean, then a crash writing access points (``dbITerm::setAccessPoint``)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - :doc:`eco`
+   * - E1d
+     - rsi_port
+     - E1c from the placed DEF in a session of its own: 17 nets routed, 0 router violations
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - 0
+     - 4,606.3
+     - :doc:`eco`
+   * - S40
+     - rsi_port
+     - ``signoff run signoff/rsi_port_eco.toml -j 6 --record`` on E1d: SIGNOFF FAIL, 27 passed; routing (3 ``Corner_Spacing/M3``) and drc (``M3.S.6`` at 67.53, 65.50) failed; frozen 9 of 9 with 8 cells added, 6 removed, 20 nets routed again
+     - +32.3
+     - 0
+     - +5.2 (FF)
+     - not applicable
+     - 3 corner
+     - 4,606.3
+     - :doc:`eco`
+   * - E2
+     - rsi_port
+     - E1d with the touched nets at twice the spacing: 263 to 63 violations in six passes, stopped
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - 63
+     - not run
+     - :doc:`eco`
+   * - E3
+     - rsi_port
+     - no special nets, ``set_nets_to_route`` with the touched nets: 350 violations on held wires in the first pass, stopped
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - 350
+     - not run
+     - :doc:`eco`
+   * - E4
+     - rsi_port
+     - E1d with 4 nm over the minimum spacing on M2 to M5: 248 to 61 violations, stopped
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - 61
+     - not run
+     - :doc:`eco`
+   * - E5
+     - rsi_port
+     - the same rule on M3 to M5: stuck at 5 violations (4 shorts) for six passes, stopped
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - 5
+     - not run
+     - :doc:`eco`
+   * - E5g
+     - rsi_port
+     - E1d with 8 nm guard squares at the held M2 and M3 corners: stuck at 13 violations, stopped
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - 13
+     - not run
+     - :doc:`eco`
+   * - E6
+     - rsi_port
+     - E1d with the held segments near the touched nets as obstructions: 45, 1, 1, 0 violations; sign-off's routing check passes
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - routing pass
+     - not run
+     - :doc:`eco`

@@ -23,6 +23,7 @@ parser.add_argument("--label", nargs=3, action="append", default=[], metavar=("X
 parser.add_argument("--solid-cells", action="store_true", help="cells in full colour under the wires")
 parser.add_argument("--wire-opacity", type=float, default=1.0, help="factor on every layer's opacity")
 parser.add_argument("--clock-wires", action="store_true", help="the clock nets' wires in black over the rest")
+parser.add_argument("--nets", default="", help="a file of net names: only their wires are drawn")
 parser.add_argument("--stretch", type=float, default=1.0, help="vertical scale over the horizontal one")
 parser.add_argument("--source", default="", help="run name for the image's comment")
 arguments = parser.parse_args()
@@ -41,6 +42,7 @@ layer_colours = {
     "M7": ((0, 150, 150), 0.8), "M8": ((90, 60, 30), 0.6), "M9": ((200, 170, 0), 0.6),
 }
 routed_layers = [name for name in arguments.layers.split(",") if name]
+drawn_nets = set(open(arguments.nets).read().split()) if arguments.nets else None
 
 database = odb.dbDatabase.create()
 odb.read_db(database, arguments.database)
@@ -222,6 +224,8 @@ else:
         colour, opacity = layer_colours[layer_name]
         for net in block.getNets():
             if net.getSigType() in ("POWER", "GROUND"):
+                continue
+            if drawn_nets is not None and net.getName() not in drawn_nets:
                 continue
             for shape in wire_shapes(net):
                 if shape.getTechLayer().getName() == layer_name:

@@ -104,3 +104,10 @@ $(TOP_STAMPS)/eco-views.$(ECO_TOP_VIEWS_KEY): | $(TOP_STAMPS)/eco-final.$(ECO_TO
 	python3 $(FLOW_DIR)/common/lib_order.py $(ECO_TOP_VIEWS)/*.lib
 	cp $(ECO_TOP_RESULTS)/6_final.v $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_VIEWS)/
 	touch $@
+
+# the ECO's cells and the wires routed again, over the released partition around them
+.PHONY: eco-images
+eco-images: | $(PORT_STAMPS)/eco-final.$(ECO_FINAL_KEY)
+	$(LAYOUT_IMAGE) $(ECO_PORT_RESULTS)/6_final.odb runs/rsi_port_eco.png 24 --window 58 64 80 90 \
+		--layers M2,M3,M4,M5 --nets $(ECO_PORT_WORK)/touched.txt --wire-opacity 2 --names 'u_lookup/eco_*' \
+		--source "the ECO's final database"

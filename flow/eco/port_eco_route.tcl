@@ -1,5 +1,8 @@
 # routing of the ECO's touched nets, from the placed ECO's DEF. Every other routed net stands
 # as special shapes meanwhile, so that neither router moves it, and gets its own wire back after.
+# The detailed router holds new wires to the spacing of special shapes but not to their corner
+# spacing (E1d: three Corner_Spacing/M3 misses in sign-off), so near the touched nets the held
+# shapes on M2 and up also stand as obstructions, whose corners it does check.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -23,6 +26,31 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 
+# the touched nets' cells, 3 um round
+set region_x0 1e12
+set region_y0 1e12
+set region_x1 -1e12
+set region_y1 -1e12
+foreach net $touched {
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        set region_x0 [expr {min($region_x0, $x)}]
+        set region_y0 [expr {min($region_y0, $y)}]
+        set region_x1 [expr {max($region_x1, $x)}]
+        set region_y1 [expr {max($region_y1, $y)}]
+    }
+}
+set margin [expr {3 * [$block getDbUnitsPerMicron]}]
+set region [list [expr {$region_x0 - $margin}] [expr {$region_y0 - $margin}] \
+    [expr {$region_x1 + $margin}] [expr {$region_y1 + $margin}]]
+
+proc obstruct {layer x0 y0 x1 y1} {
+    lassign $::region rx0 ry0 rx1 ry1
+    if {[$layer getRoutingLevel] < 2 || $x1 <= $rx0 || $x0 >= $rx1 || $y1 <= $ry0 || $y0 >= $ry1} return
+    lappend ::obstructions [odb::dbObstruction_create $::block $layer $x0 $y0 $x1 $y1]
+}
+
+set obstructions {}
 set path_iterator [odb::new_dbWirePathItr]
 set path [odb::new_dbWirePath]
 set path_shape [odb::new_dbWirePathShape]
@@ -40,16 +68,24 @@ foreach net [$block getNets] {
             if {[$shape isVia]} {
                 set via [$shape getTechVia]
                 if {$via eq "NULL"} { set via [$shape getVia] }
-                odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+                lassign [$shape getViaXY] x y
+                odb::dbSBox_create $swire $via $x $y NONE
+                foreach box [$via getBoxes] {
+                    set layer [$box getTechLayer]
+                    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+                    obstruct $layer [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+                        [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]
+                }
             } else {
                 odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+                obstruct [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
             }
         }
     }
     $wire detach
     lappend held [list $net $wire]
 }
-puts $report "nets held: [llength $held]"
+puts $report "nets held: [llength $held], their shapes near the touched nets as [llength $obstructions] obstructions"
 flush $report
 
 set route_args {}
@@ -60,6 +96,9 @@ global_route -verbose
 append_env_var route_args OR_SEED -or_seed 1
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args
 
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 foreach entry $held {
     lassign $entry net wire
     $net destroySWires

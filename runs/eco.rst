@@ -1,0 +1,139 @@
+Release 1.1 ECO: error frames to the miss queue
+===============================================
+
+Release 1.1 changes one select in ``rsi_lookup``: a frame that ends with
+``mac_error`` takes its descriptor's queue from ``CONTROL.MISS_QUEUE``,
+hit or miss. The change is made as an ECO on release 1.0's routed
+partition (P11c, rebuilt by ``make`` from the committed 1.0 files). The
+top's database is release 1.0's own; only the partition inside it
+changes. The flow is ``flow/eco/``; the sign-off configurations are
+``signoff/rsi_port_eco.toml`` and ``signoff/marten_rsi_eco.toml``.
+
+Finding the change
+------------------
+
+``flow/eco/changed_cone.py`` reads release 1.0's synthesis and that of
+the changed RTL (the same settings, ``make eco-port-synth``). It compares
+the two netlists module by module with source attributes set aside, and
+only ``rsi_lookup`` differs. Both versions of that module are cut at every
+register and instance pin and compared output by output in Yosys
+(``equiv_make``, ``equiv_simple``), with every internal name hidden so
+that only ports and register pins are matched:
+
+.. code-block:: text
+
+   changed modules: rsi_lookup$rsi_port.u_lookup
+   rsi_lookup$rsi_port.u_lookup: 1451 compared points, 1448 equal, 3 changed
+   changed points: res_descriptor[73] res_descriptor[74] res_descriptor[75]
+   new cone: 8 cells: _3317_:AO21x1_ASAP7_75t_R _3316_:NOR2x1_ASAP7_75t_R
+     _2654_:NAND2x1_ASAP7_75t_R _1624_:INVx1_ASAP7_75t_SL _2656_:AO21x1_ASAP7_75t_R
+     _2655_:NOR2x1_ASAP7_75t_R _2658_:AO21x1_ASAP7_75t_R _2657_:NOR2x1_ASAP7_75t_R
+   old cone read only by the changed points: 6 cells: _2657_ _2658_ _2659_ _2660_ _3320_ _3321_
+   expected change: 8 cells added, 6 removed, 20 nets routed again or removed
+
+The three points are the queue field of ``res_descriptor``. The new cone
+forms ``best_hit & ~info_error`` once (an inverter and a NAND2) and, for
+each bit, a NOR2 and an AO21 between ``best_queue`` and ``miss_queue``.
+Its inputs are register pins (``best_hit``, ``info_error``,
+``best_queue[2:0]``) and the partition's ``miss_queue`` nets, which the
+script finds by name in the database through the parent's instance
+connections. The expected change was written into the configuration's
+goals before the database was edited.
+
+The edit
+--------
+
+``flow/eco/port_eco.tcl`` reads release 1.0's ``6_final.odb``, gives each
+changed point's net its new driver, adds the cone's cells and removes the
+old cone that nothing else reads (six cells, none a register). Each new
+cell is placed at the centre of the pins that it connects to and
+legalised with every other cell held FIRM, then filler cells are placed
+again. The 17 nets whose pins changed lose their wires; the three nets
+inside the old cone go with it.
+
+Routing took four runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Method
+     - Result
+   * - E1a
+     - incremental global route and ``detailed_route`` on the edited database
+     - stopped by hand after 30 min: the detailed router had guides for all
+       31,912 nets (``DRT-0157 Number of guides: 294131``) and reassigned the
+       tracks of every wire
+   * - E1b
+     - every other routed net made special with its wire's shapes as special
+       boxes, its wire detached and restored after routing
+     - ``[ERROR DRT-0218] Guide is not connected to design for net
+       u_dest_table/net3215``: the release's guides stay on the held nets
+   * - E1c
+     - as E1b, with the held nets' guides cleared
+     - routed the 17 nets clean in 1 min 40 s, then crashed writing access
+       points (``Signal 11`` in ``odb::dbITerm::setAccessPoint``); ``pin_access``
+       alone crashes the same way on the release database once nets are special
+   * - E1d
+     - as E1c, from the placed DEF in a session of its own
+       (``flow/eco/port_eco_route.tcl``)
+     - ``GRT-0014 Routed nets: 17``, detailed route 45, 5, 4, 0 violations,
+       no antenna violation, 31,895 nets held
+
+E1d's sign-off trial (``signoff run signoff/rsi_port_eco.toml --only``
+the layout, timing and equivalence groups, about 15 min) passed every group
+but ``routing``:
+
+.. code-block:: text
+
+   FAIL  routing      5 of 6 items passed, 921 s
+           fail rules/Corner_Spacing/M3: 3 in .../routing/violations.txt:
+             net2556 and u_lookup/_0000_ at 67.527 65.501 um,
+             u_lookup/eco_0_n2087 and u_regs/runt_count[28] at 68.571 74.189 um,
+             u_lookup/eco_0_n2881 and u_regs/u_runt_count/_106_ at 68.751 74.573 um
+
+Each miss is between a new wire and a held one. The detailed router had
+reported none: it keeps a new wire at the spacing of a special shape, but
+it does not hold it to the corner spacing of the layer (M2 and M3 ask
+0.020 um between convex corners, against 0.018 um of spacing). Three ways
+to make the router keep the corner spacing were tried:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change to E1d
+     - Result
+   * - E2
+     - touched nets on a non-default rule of twice the spacing
+     - 263, 93, 89, 66, 63, 63 violations in the first six passes, stopped
+   * - E3
+     - no special nets: ``set_nets_to_route`` with the 17 touched nets, every
+       other net routed and without guides
+     - 156 guides only, but the first pass found 350 violations on held wires
+       (M1 107 and M2 203 spacing) and took 16 min; stopped, since it would
+       route held nets again
+   * - E4
+     - non-default rule 4 nm over the minimum spacing on M2 to M5
+     - 248, 75, 61 violations, then no progress; stopped
+   * - E5
+     - the same rule on M3 to M5 only, M2 at the minimum
+     - 156, 50, 20, 19, 14, 14, then 5 violations (2 shorts on M2, 2 on M3,
+       1 spacing on M3) through six more passes; stopped
+
+A non-default spacing holds a touched net off the neighbouring track along
+its whole length, and where the release's wires are dense the router
+cannot find such tracks near the pins. The corner rule only needs room at
+the held wires' ends. A fourth try (E5g) gave each held M2 and M3 segment
+end near the touched nets an 8 nm guard square at each corner, which held
+new wires off the held corners as the rule asks, but also off the next
+track past every end: 264, 54, 36, 15, then 13 violations, stopped.
+
+The router does check corners against obstructions. In E6 the held nets
+stay special, and in addition each of their wire segments on M2 and up
+within 3 um of the touched nets' cells is copied as a routing obstruction
+for the routing session only (32,579 obstructions); the detailed router
+went 45, 1, 1, 0, and sign-off's routing check on E6 passed (6 of 6). E7,
+the flow as committed, adds the metal of the held nets' vias
+(100,835 obstructions) and went 63, 0. The obstructions are removed
+before the database is written.

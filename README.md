@@ -28,7 +28,14 @@ and S29's. The clone was made at `70642ae` and moved on to `6e207b9`
 before its first sign-off run; that commit changes only the manifest, the
 flat tables and text, which no flow stage reads. `signoff/pending` is
 empty. The run is recorded in
-[runs/closure.rst](runs/closure.rst), "Release 1.0".
+[runs/closure.rst](runs/closure.rst), "Release 1.0". It does not repeat in
+every build: a second clean build of `cc71e74` failed the hand-off manifest
+check on `marten_rsi_typical.lib`, whose pin `rst_n` got its two arcs (to
+`pclk` and to `clk`) in the other order, so release 1.0's `make signoff`
+passes only when that order happens to match. Every Liberty view is now
+written with its arcs in a fixed order, and `make views-repeat` shows
+repeated writes equal byte for byte ("Liberty arc order" in the same
+record).
 
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
@@ -223,7 +230,12 @@ partition's four scan chains. Other targets:
 | `make images` | the layout pictures in `runs/` from the final databases |
 | `make unit-cells` | the top's own synthesised cells by unit (the flow's synthesis, kept hierarchical) |
 | `make signoff-scripts-eco` | the own checks on release 1.1, each in folders of its own beside release 1.0's: scan shift of every chain with the chains compared cell by cell with release 1.0's, the target checks, flat timing and flat IR on the ECO sign-off runs, the four-state check on the changed copy of the RTL, and the hand-off set in `build/handoff_eco/`, checked against `handoff/release-1.1/manifest.csv` and release 1.0's pin order and budgets (`runs/eco_checks.rst`) |
-| `make -j2 signoff` | both levels from the committed files to GDS and views, `signoff run` on each, then the scan shift, target checks, flat timing, flat IR, four-state and hand-off checks on the routed design; fails unless both levels give SIGNOFF PASS and every own check passes |
+| `make eco-source` | the copy of the RTL, model, cases, bench and manual in `build/eco/source/` with release 1.1's change (`eco/error_queue.patch`) applied, and its design descriptions |
+| `make eco-function` | release 1.1's function checks on that copy: bench, coverage and mutants at the top, the partition's bench, and the change's own 37 mutants (`make eco-mutants`) |
+| `make eco-port`, `make eco-top` | release 1.1's ECO: the changed cone found from the two syntheses, placed and routed on release 1.0's final partition, its final database, GDS and views; then the top's GDS and views with the ECO'd partition (`runs/eco.rst`) |
+| `make views-repeat` | every Liberty view of both levels written twice more and compared byte for byte with the built ones |
+| `make -j2 signoff` | release 1.1: both levels of release 1.0 from the committed files to GDS and views, the ECO at both levels, `signoff run` on the two ECO configurations, then `make signoff-scripts-eco`; fails unless both give SIGNOFF PASS and every own check passes |
+| `make -j2 signoff-1.0` | the same for release 1.0's own databases and configurations, with `make signoff-scripts` (scan shift, target checks, flat timing, flat IR, four-state and hand-off checks) |
 
 `build/` holds every generated file and can be deleted; `make` rebuilds it
 from the committed files.
