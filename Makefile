@@ -19,7 +19,7 @@ include scripts/views_repeat.mk
 include scripts/eco_source.mk
 include scripts/eco_function.mk
 
-.PHONY: all cases check-cases bench ci ci-function ci-flow early-port early-top bump-sources clean \
+.PHONY: all cases check-cases bench ci ci-function ci-flow ci-eco early-port early-top bump-sources clean \
 	signoff signoff-port signoff-top signoff-scripts views signoff-1.0 signoff-eco-port signoff-eco-top
 
 all: flow-port-place
@@ -52,9 +52,14 @@ early-top: flow-top-synth
 
 ci-flow: flow-ci early-port early-top
 
+# release 1.1's copy of the design and its bench at both levels
+ci-eco: eco-source
+	signoff run signoff/rsi_port_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/rsi_port-eco
+	signoff run signoff/marten_rsi_eco.toml --only lock,design,bench --out $(SIGNOFF_OUT)/marten_rsi-eco
+
 # the test command: function checks and the flow run side by side
 ci:
-	$(MAKE) --no-print-directory -j2 ci-function ci-flow
+	$(MAKE) --no-print-directory -j3 ci-function ci-flow ci-eco
 	$(MAKE) --no-print-directory xcheck
 	$(MAKE) --no-print-directory scan-shift-port SCAN_STAGE=ci SCAN_PARTITION_DATABASE=$(PORT_RESULTS)/3_3_place_gp.odb
 

@@ -28,3 +28,17 @@ rsi_port,setup_slack_ns,0.032344
 rsi_port,synth_cells,25988
 rsi_port,timed_endpoints,21796
 rsi_port,wire_length_um,241537
+rsi_port-eco,bench_max_latency_cycles,9
+rsi_port-eco,bench_port_mframes_per_s,148.81
+rsi_port-eco,cell_area_um2,4606.27
+rsi_port-eco,core_area_um2,19754.2
+rsi_port-eco,die_area_um2,20435.3
+rsi_port-eco,excepted_endpoints,0
+rsi_port-eco,exceptions,2
+rsi_port-eco,hold_slack_ns,0.005178
+rsi_port-eco,period_ns,1.12
+rsi_port-eco,power_mw,19.4378
+rsi_port-eco,setup_slack_ns,0.032348
+rsi_port-eco,synth_cells,25986
+rsi_port-eco,timed_endpoints,21796
+rsi_port-eco,wire_length_um,241602

@@ -205,8 +205,9 @@ It regenerates the bench cases and compares them with `tests/cases/`, runs
 `signoff` on the bench of both levels and on the coverage and mutants of
 the top, runs the four-state reset check in Icarus, takes `rsi_port`
 through global placement with the floorplan and constraint checks, runs
-`signoff --early` on both levels, and shifts a pattern through the placed
-partition's four scan chains. Other targets:
+`signoff --early` on both levels, builds release 1.1's patched copy and
+runs `signoff` on its bench at both levels, and shifts a pattern through
+the placed partition's four scan chains. Other targets:
 
 | Target | What it does |
 |---|---|
