@@ -137,3 +137,104 @@ went 45, 1, 1, 0, and sign-off's routing check on E6 passed (6 of 6). E7,
 the flow as committed, adds the metal of the held nets' vias
 (100,835 obstructions) and went 63, 0. The obstructions are removed
 before the database is written.
+
+Sign-off
+--------
+
+S41 is ``signoff run signoff/rsi_port_eco.toml -j 6 --record`` on E7 in
+the working build (release 1.0's stages as P11c, ``make eco-port`` on top):
+SIGNOFF PASS, 29 passed. Its ``[frozen]`` table keeps ports, netlist,
+logic, clock tree, placement, pins, pin order and outline, with the
+changed cone named under ``except`` (the 8 new cells, the 6 removed ones,
+the three gates and twelve registers that load the queue field), and the
+goals come from the cone query:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed
+           note: netlist: frozen.except allows 26 changes
+           note: logic: frozen.except allows 12 changes
+           note: placement: frozen.except allows 6 changes
+   figures: cells_added=8 cells_removed=6 cells_resized=0 cells_moved=0 nets_rerouted=20
+   SIGNOFF PASS rsi_port-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``equiv`` proves the ECO's netlist against the synthesis of the changed RTL,
+and ``rtl`` against the changed RTL itself. No register is added, moved or
+renamed, so scan is not touched: the own check ``make scan-chains-eco``
+compares every chain cell by cell with release 1.0's
+(``runs/eco_checks.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (S28)
+     - Release 1.1 ECO (S41)
+   * - Placed cells
+     - 31,395
+     - 31,397
+   * - Cell area (um2)
+     - 4,606.14
+     - 4,606.27
+   * - Setup slack at SS (ps)
+     - +32.3
+     - +32.3
+   * - Hold slack at FF (ps)
+     - +5.1
+     - +5.2
+   * - Power, workload at TT (mW, estimate)
+     - 19.436
+     - 19.438
+   * - Static IR drop (estimate)
+     - 0.451%
+     - 0.452%
+   * - Wire length (um)
+     - 241,537
+     - 241,602
+   * - Cells added, removed, moved; nets routed again
+     - not applicable
+     - 8, 6, 0; 20
+
+The slacks, power and IR drop rest on the fakeram models and are
+estimates. The ECO's own paths (``best_hit``, ``info_error`` and
+``best_queue`` to the twelve descriptor registers) are not among the
+partition's worst.
+
+The top
+-------
+
+The top's own layout is release 1.0's. ``make eco-top`` merges the ECO'd
+partition's GDS into the top's GDS and writes the top's views with the
+partition's new views. A byte copy of release 1.0's top database does not
+serve the ``[frozen]`` check, which refuses a start that is the final
+layout itself (``error run: frozen.start is the final layout itself``, in
+a trial run on the copy). ``flow/eco/top_eco.tcl`` therefore reads
+release 1.0's top DEF again against the ECO'd partition's abstract and
+writes the ECO's top database from it, so that it refers to the
+partition as it now stands.
+
+S43 ran the groups that depend on that database or on S41 on the rebuilt
+top database: ``frozen`` passed all 9 items with nothing added, removed,
+moved or routed again (ports, netlist, logic, clock tree, placement, base
+layers, pins, pin order and outline kept), ``power`` counted each
+partition at S41's 19.44 mW (159.28 mW in all), ``ir`` gave 1.42% on VDD
+and 1.23% on VSS (release 1.0: 1.424% and 1.228%), and ``levels`` found
+S41's SIGNOFF PASS. S42, the whole run on the copy of release 1.0's
+database, was started beside S41, so its ``power``, ``ir`` and ``levels``
+found no S41 report yet, and its ``frozen`` met the copy; its other groups
+judge the same top layout with the ECO'd partition's views.
+
+Open
+----
+
+- The top's whole sign-off on the rebuilt database, after the partition's
+  run (``make -j2 signoff`` runs them in that order).
+- The own checks on the ECO'd design (``make signoff-scripts-eco``) from
+  S41 and the top's run. The committed ``handoff/release-1.1`` manifest and
+  flat tables come from trial inputs and must be written again from them.
+- The clean-clone release run of 1.1 and ``signoff run --release`` on both
+  ECO configurations.
+- The router's blindness to corner spacing against special shapes is met
+  by the obstructions only within 3 um of the touched nets' cells; a
+  touched net routed farther out than that would not be held to it, and
+  sign-off's routing and drc checks are what would show it.

@@ -1069,3 +1069,43 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - routing pass
      - not run
      - :doc:`eco`
+   * - E7
+     - rsi_port
+     - the ECO as committed: E6 with the held vias' metal as obstructions too (100,835), 17 nets routed, 63 then 0 router violations, no antenna violation; final, GDS and views (``make eco-port``)
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - 0
+     - 4,606.3
+     - :doc:`eco`
+   * - S41
+     - rsi_port
+     - ``signoff run signoff/rsi_port_eco.toml -j 6 --record`` on E7: SIGNOFF PASS, 29 passed; frozen 9 of 9 with 8 cells added, 6 removed, 0 moved, 20 nets routed again; equiv and rtl against the changed RTL; coverage 100%
+     - +32.3
+     - 0
+     - +5.2 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.3
+     - :doc:`eco`
+   * - S42
+     - marten_rsi
+     - ``signoff run signoff/marten_rsi_eco.toml -j 8 --record`` on release 1.0's top database (a copy) with E7's views, started beside S41: see :doc:`eco` for its verdict
+     - see record
+     - see record
+     - see record
+     - not applicable
+     - see record
+     - 2,898.7
+     - :doc:`eco`
+   * - S43
+     - marten_rsi
+     - ``--only frozen,power,ir,levels -j 4`` on the top's database read again from release 1.0's DEF against E7's abstract (``flow/eco/top_eco.tcl``), after S41: SIGNOFF PARTIAL, 4 passed; frozen 9 of 9 with nothing added, removed, moved or routed; 159.28 mW; IR 1.42% VDD, 1.23% VSS
+     - not run
+     - not run
+     - not run
+     - not applicable
+     - not run
+     - not run
+     - :doc:`eco`

@@ -70,13 +70,13 @@ $(PORT_STAMPS)/eco-views.$(ECO_VIEWS_KEY): | $(PORT_STAMPS)/eco-final.$(ECO_FINA
 	cp $(ECO_PORT_RESULTS)/6_final.v $(ECO_PORT_RESULTS)/6_final.gds $(ECO_PORT_VIEWS)/
 	touch $@
 
-# The top's database is release 1.0's own: the ECO's top differs only in the partition that
-# its GDS merges in and that its views read. Its keys need the top's final key, which
+# The top's layout is release 1.0's own: the ECO's top differs only in the partition whose
+# abstract its database reads, whose GDS it merges in and whose views it reads. Its keys need the top's final key, which
 # depends on the partition's views, so the stages run in a second make as the top's do.
 ECO_TOP_RESULTS := $(FLOW_BUILD)/marten_rsi/results/asap7/marten_rsi/eco
 ECO_TOP_VIEWS := $(FLOW_BUILD)/marten_rsi/views_eco
 ECO_TOP_ORFS = $(TOP_LATE_ORFS) FLOW_VARIANT=eco
-ECO_TOP_FINAL_KEY := $(call hash,$(wildcard $(addprefix $(ECO_PORT_VIEWS)/,6_final.gds rsi_port.lef)),$(TOP_FINAL_KEY) $(ECO_VIEWS_KEY))
+ECO_TOP_FINAL_KEY := $(call hash,$(FLOW_DIR)/eco/top_eco.tcl $(wildcard $(addprefix $(ECO_PORT_VIEWS)/,6_final.gds rsi_port.lef)),$(TOP_FINAL_KEY) $(ECO_VIEWS_KEY))
 ECO_TOP_VIEWS_KEY := $(call hash,$(FLOW_DIR)/common/views.tcl $(FLOW_DIR)/common/lib_order.py,$(ECO_TOP_FINAL_KEY))
 
 .PHONY: eco-top eco-top-stages
@@ -89,7 +89,8 @@ $(TOP_STAMPS)/eco-final.$(ECO_TOP_FINAL_KEY): | $(TOP_STAMPS)/final.$(TOP_FINAL_
 	rm -f $(TOP_STAMPS)/eco-*
 	rm -rf $(ECO_TOP_RESULTS)
 	mkdir -p $(ECO_TOP_RESULTS) $(FLOW_BUILD)/marten_rsi/logs/asap7/marten_rsi/eco
-	cp $(addprefix $(TOP_RESULTS)/,6_final.odb 6_final.def 6_final.v 6_final.sdc 6_final.spef) $(ECO_TOP_RESULTS)/
+	cp $(addprefix $(TOP_RESULTS)/,6_final.def 6_final.v 6_final.sdc 6_final.spef) $(ECO_TOP_RESULTS)/
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/eco/top_eco.tcl RUN_LOG_NAME_STEM=eco_top ECO_TOP_START_DEF=$(TOP_RESULTS)/6_final.def
 	$(ECO_TOP_ORFS) do-gds
 	touch $@
 

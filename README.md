@@ -37,6 +37,28 @@ written with its arcs in a fixed order, and `make views-repeat` shows
 repeated writes equal byte for byte ("Liberty arc order" in the same
 record).
 
+**Release 1.1** is in preparation and has no commit yet. Its one change:
+a frame that ends with `mac_error` takes its descriptor's queue from
+`CONTROL.MISS_QUEUE`, hit or miss, so that no damaged frame reaches a
+time-sensitive queue (interface manual, "Frame outcomes"). It is made as
+an ECO on release 1.0's routed partition, which `make` still builds and
+signs off (`make -j2 signoff-1.0`): the RTL, model, bench and manual
+change as the patch `eco/error_queue.patch` on a copy in `build/`, and
+`flow/eco/` finds the changed cone from the two syntheses, places it in
+free sites beside its pins and routes only the touched nets. In the
+working build the ECO added 8 cells, removed 6, moved none and routed 20
+nets again, as the cone query had predicted, and `signoff run
+signoff/rsi_port_eco.toml` gave SIGNOFF PASS with its `[frozen]` table and
+goals (run S41, 29 passed; setup +32.3 ps, hold +5.2 ps, 19.44 mW, as
+release 1.0). The top's sign-off on the ECO'd partition, the own checks
+on the ECO'd design and the clean-clone release run of 1.1 are still to
+come ([runs/eco.rst](runs/eco.rst)).
+
+![rsi_port ECO](runs/rsi_port_eco.png)
+
+The ECO's cells in `u_lookup` (labelled) and the 17 nets routed again
+(dark lines), over the released partition (E7).
+
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
 The routed top (T17m) without its M8 and M9 straps: partitions with their
@@ -143,6 +165,12 @@ Open:
   `u_port7`'s last lockup latch; hold +5.1 ps at FF from `rst_n` inside the
   partition; flat hold +5.4 ps at FF on a shift hop inside each partition.
   Each cure rebuilds at least one level, so they stand as they are.
+- Release 1.1 (above): the top's sign-off on the ECO'd partition, the own
+  checks on the ECO'd design from the ECO's sign-off runs, and the
+  clean-clone release run. The committed `handoff/release-1.1/` manifest
+  and flat tables were written from trial inputs (`runs/eco_checks.rst`),
+  so `make signoff`, which checks them, cannot pass until they are written
+  again from the ECO's own runs.
 - The known weaknesses below: the cycle of a frame's destination-table
   read, which the top's bench cannot pin, one `pclk` start phase for all
   sign-off runs, the untested wrap of the 32-bit counts, the `scan_en`
