@@ -368,3 +368,15 @@ writes were equal, for example:
    views-repeat: marten_rsi typical write 1: equal (09f95c4c4b1f)
    views-repeat: marten_rsi typical write 2: equal (09f95c4c4b1f)
    views-repeat: PASS
+
+Compared against the top's views as release 1.0's working build had them,
+written before the fixed order (``make views-repeat VIEWS_REPEAT_COUNT=1
+VIEWS_REPEAT_TOP=...``), the check fails as it should:
+
+.. code-block:: text
+
+   views-repeat: rsi_port typical write 1: equal (c6ed56c0a035)
+   views-repeat: marten_rsi slow write 1: DIFFERS
+   views-repeat: marten_rsi fast write 1: DIFFERS
+   views-repeat: marten_rsi typical write 1: DIFFERS
+   views-repeat: FAIL
