@@ -160,9 +160,20 @@ goals come from the cone query:
 
 ``equiv`` proves the ECO's netlist against the synthesis of the changed RTL,
 and ``rtl`` against the changed RTL itself. No register is added, moved or
-renamed, so scan is not touched: the own check ``make scan-chains-eco``
-compares every chain cell by cell with release 1.0's
-(``runs/eco_checks.rst``).
+renamed, so scan is not touched. ``make scan-chains-eco`` on E7 and T17m
+(8 min) shifted every chain of both levels and compared the chains cell by
+cell with release 1.0's:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: rsi_port, 4 chains
+   SCAN SHIFT PASS: marten_rsi, 5 chains
+   scan chains rsi_port: 5008 cells, as in release 1.0
+   scan chains marten_rsi: 42989 cells, as in release 1.0
+
+The four-state check on the changed copy of the RTL (``make xcheck-eco``)
+passed too: 2,710 clk and 304 pclk cycles, no unknown during
+initialisation.
 
 .. list-table::
    :header-rows: 1
@@ -229,8 +240,9 @@ Open
 
 - The top's whole sign-off on the rebuilt database, after the partition's
   run (``make -j2 signoff`` runs them in that order).
-- The own checks on the ECO'd design (``make signoff-scripts-eco``) from
-  S41 and the top's run. The committed ``handoff/release-1.1`` manifest and
+- The rest of the own checks on the ECO'd design (``make
+  signoff-scripts-eco``: targets, flat timing, flat IR and the hand-off
+  set) from S41 and the top's run. The committed ``handoff/release-1.1`` manifest and
   flat tables come from trial inputs and must be written again from them.
 - The clean-clone release run of 1.1 and ``signoff run --release`` on both
   ECO configurations.
