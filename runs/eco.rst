@@ -235,8 +235,38 @@ database, was started beside S41, so its ``power``, ``ir`` and ``levels``
 found no S41 report yet, and its ``frozen`` met the copy; its other groups
 judge the same top layout with the ECO'd partition's views.
 
+S42 failed ``slack`` besides the groups above: hold at FF by 18.4 ps
+(``u_reset/port_rst_n[2]`` to ``u_port2/rst_n``, 7 endpoints) and at SS by
+5.9 ps (``u_port4/desc_data[79]`` to ``u_merger/u_skid4/tail_data[79]``,
+4 endpoints), with setup +10.5 ps where release 1.0 had +4.1 ps. The
+partition's views moved although its layout did not near those pins:
+
+.. code-block:: text
+
+   release 1.0  fast: register clock latency 148.8 to 228.2 ps, mean 172.0 ps
+   E7           fast: register clock latency 140.8 to 212.8 ps, mean 162.4 ps
+   E7 views_fast.log: 1001 of [WARNING STA-1648] ... rsi_port_fast.spef
+                      line 161570, instance u_counters/_2333_:B not found.
+
+The SPEF of both databases differs only on the touched nets and their
+neighbours (45 nets), but the views session could not annotate a
+thousand pins of E7's. E7's final database is the routing session's,
+which was read from DEF and so has lost the module hierarchy of release
+1.0's database: its instance names hold the hierarchy in the name, and
+the timing engine, which splits the SPEF's names at the divider, does not
+find them. Sign-off's own checks extract and time the layout flat and
+were not affected (S41 passed), but the partition's timing views were
+written with clock pins unannotated, and the top was timed on them. The
+cure is to keep release 1.0's database, with its hierarchy, as the ECO's
+and to carry only the touched nets' new wires over from the routing
+session; until then E7's views are not fit to hand off.
+
 Open
 ----
+
+- The routed wires of the touched nets carried back into release 1.0's
+  database, so that the ECO's final database keeps the module hierarchy,
+  then the views written again and the top signed off on them.
 
 - The top's whole sign-off on the rebuilt database, after the partition's
   run (``make -j2 signoff`` runs them in that order).

@@ -1091,12 +1091,12 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - :doc:`eco`
    * - S42
      - marten_rsi
-     - ``signoff run signoff/marten_rsi_eco.toml -j 8 --record`` on release 1.0's top database (a copy) with E7's views, started beside S41: see :doc:`eco` for its verdict
-     - see record
-     - see record
-     - see record
+     - ``signoff run signoff/marten_rsi_eco.toml -j 8 --record`` on release 1.0's top database (a copy) with E7's views, started beside S41: SIGNOFF FAIL, 24 passed; frozen (start is the final layout), power, ir and levels (no S41 report yet), goals, and slack: hold -18.4 ps at FF into ``u_port2/rst_n``, from E7's views, whose clock pins lacked parasitics
+     - +10.5
+     - 0
+     - -18.4 (FF)
      - not applicable
-     - see record
+     - drc pass
      - 2,898.7
      - :doc:`eco`
    * - S43

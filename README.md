@@ -50,9 +50,14 @@ working build the ECO added 8 cells, removed 6, moved none and routed 20
 nets again, as the cone query had predicted, and `signoff run
 signoff/rsi_port_eco.toml` gave SIGNOFF PASS with its `[frozen]` table and
 goals (run S41, 29 passed; setup +32.3 ps, hold +5.2 ps, 19.44 mW, as
-release 1.0). The top's sign-off on the ECO'd partition, the own checks
-on the ECO'd design and the clean-clone release run of 1.1 are still to
-come ([runs/eco.rst](runs/eco.rst)).
+release 1.0). The ECO's final database was written by its routing
+session, which reads DEF and so loses the module hierarchy. Sign-off,
+which reads the layout flat, is not affected, but the timing views written
+from it left a thousand pins without parasitics (clock latency 10 ps
+short), and the top's run on them missed hold by 18.4 ps (S42). The new
+wires must be carried back into release 1.0's database first. The top's
+sign-off, the own checks on the ECO'd design and the clean-clone release
+run of 1.1 are still to come ([runs/eco.rst](runs/eco.rst)).
 
 ![rsi_port ECO](runs/rsi_port_eco.png)
 
@@ -165,7 +170,9 @@ Open:
   `u_port7`'s last lockup latch; hold +5.1 ps at FF from `rst_n` inside the
   partition; flat hold +5.4 ps at FF on a shift hop inside each partition.
   Each cure rebuilds at least one level, so they stand as they are.
-- Release 1.1 (above): the top's sign-off on the ECO'd partition, the own
+- Release 1.1 (above): the ECO's final database with release 1.0's
+  hierarchy (the touched nets' wires carried back into it) and its views,
+  the top's sign-off on the ECO'd partition, the own
   checks on the ECO'd design from the ECO's sign-off runs, and the
   clean-clone release run. The committed `handoff/release-1.1/` manifest
   and flat tables were written from trial inputs (`runs/eco_checks.rst`),
