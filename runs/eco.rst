@@ -127,7 +127,8 @@ cannot find such tracks near the pins. The corner rule only needs room at
 the held wires' ends. A fourth try (E5g) gave each held M2 and M3 segment
 end near the touched nets an 8 nm guard square at each corner, which held
 new wires off the held corners as the rule asks, but also off the next
-track past every end: 264, 54, 36, 15, then 13 violations, stopped.
+track past every end: 264, 54, 36, 15 violations, then between 11 and 37
+for 35 more passes, stopped.
 
 The router does check corners against obstructions. In E6 the held nets
 stay special, and in addition each of their wire segments on M2 and up

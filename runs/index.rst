@@ -1051,12 +1051,12 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - :doc:`eco`
    * - E5g
      - rsi_port
-     - E1d with 8 nm guard squares at the held M2 and M3 corners: stuck at 13 violations, stopped
+     - E1d with 8 nm guard squares at the held M2 and M3 corners: 11 to 37 violations through 39 passes, stopped
      - not run
      - not run
      - not run
      - not applicable
-     - 13
+     - 17
      - not run
      - :doc:`eco`
    * - E6
