@@ -357,14 +357,84 @@ release 1.0's, from the port budgets' reference register), flat IR
 (0.603% and 1.082%), and the hand-off set with its manifest written from
 E8, S44 and S45.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``4792971`` (tag ``release-1.1``): the ECO of E8
+and its configurations, with ``make xcheck`` handing the flow's
+``FLOW_HOME`` to the four-state check (a timing trial of the chain in a
+clean clone of ``e30f44f`` had stopped on it under an empty environment).
+The release run was made in a clean clone of that commit inside the
+project's folder, with an empty build folder under ``/var/cache``, under
+an empty environment (``env -i`` with ``PATH`` and an empty ``HOME``):
+
+.. code-block:: text
+
+   make -j2 signoff SIGNOFF_FLAGS=--release     14:57 to 19:38 (4 h 41 min), exit 0
+
+   release 1.0 partition  synth 14:59, place 15:05, tree 15:10, global route 15:23,
+                          detailed route 16:44, final 16:48, views 16:53
+   release 1.0 top        synth 15:09, place 15:14, tree 17:10, global route 17:19,
+                          detailed route 17:57, final 18:03, views 18:07
+   ECO partition          cone 15:05, placed 16:49, wires 16:53, final and views 17:01
+   S47  signoff run signoff/rsi_port_eco.toml -j 6 --release     17:01 to 17:29
+        PASS  lock         1 of 1 items passed
+        PASS  frozen       9 of 9 items passed
+        figures: cells_added=8 cells_removed=6 cells_resized=0 cells_moved=0 nets_rerouted=20
+        PASS  goals        1 of 1 items passed
+        PASS  record       16 of 16 items passed
+        SIGNOFF PASS rsi_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   ECO top                18:07 to 18:12
+   S48  signoff run signoff/marten_rsi_eco.toml -j 12 --release  18:12 to 19:01
+        PASS  lock         1 of 1 items passed
+        PASS  frozen       9 of 9 items passed
+        figures: cells_added=0 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=0
+        PASS  power        4 of 4 items passed
+        PASS  ir           2 of 2 items passed   (1.424%)
+        PASS  drc          3 of 3 items passed, 2977 s
+        PASS  levels       1 of 1 items passed
+        PASS  goals        7 of 7 items passed
+        PASS  record       17 of 17 items passed
+        figures: ... power_mw=159.28 ... setup_slack_ns=0.004043 hold_slack_ns=0.006189 ...
+        SIGNOFF PASS marten_rsi-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   own checks             scan chains and four-state check 18:12 to 18:15, the rest 19:01 to 19:38, three jobs at a time
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: rsi_port, 4 chains
+   SCAN SHIFT PASS: marten_rsi, 5 chains
+   scan chains rsi_port: 5008 cells, as in release 1.0
+   scan chains marten_rsi: 42989 cells, as in release 1.0
+   XCHECK PASS: 2710 clk and 304 pclk cycles checked, 0 unknowns during initialisation, ...
+   check_targets: PASS
+   clock_report and flat_timing, slow and fast, func and shift: PASS (8 sessions)
+     worst flat setup 5.3 ps, worst flat hold 5.4 ps
+   flat ir VDD: 0.603 %, VSS: 1.082 %; flat ir: PASS at 124.118 mW
+   handoff budgets check: PASS
+   handoff pins check: PASS
+   handoff manifest: 88 files from build/handoff_eco; handoff manifest check: PASS
+   rsi_port-eco: SIGNOFF PASS rsi_port-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   marten_rsi-eco: SIGNOFF PASS marten_rsi-eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every figure of S47 and S48 equals that of S44 and S45 in the working
+build, and every own check gave the figures of "Own checks on E8". The
+hand-off set matched ``handoff/release-1.1/manifest.csv`` in all 88
+files (GDS dates and SPEF date lines aside, as the manifest states).
+
+The rebuilt release 1.0 partition has the same final netlist and the
+same three Liberty views (by content) as the working build's P11c. The
+ECO found the same cone and made the same edits (``edits.tcl`` the same
+file, the placed DEF the same file) and its final netlist and three
+Liberty views are the same files as E8's. Its list of touched nets came
+out in another order (``eco.txt``, ``touched.txt`` and ``wires.txt``
+hold the same lines sorted): the list is sorted on the database's object
+handles, which change from session to session. Nothing reads that order;
+it is listed in the README's Open items. The SPEF differs from E8's in
+its date line only.
+
 Open
 ----
 
-- The clean-clone release run of 1.1 (``make -j2 signoff
-  SIGNOFF_FLAGS=--release`` in an empty build). A timing trial of the
-  chain in a clean clone of ``e30f44f`` was started during this work and
-  stopped before it ended (see the README's Open list for the parts
-  that were timed).
 - The router's blindness to corner spacing against special shapes is met
   by the obstructions only within 3 um of the touched nets' cells; a
   touched net routed farther out than that would not be held to it, and

@@ -1149,3 +1149,23 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 4,606.3
      - :doc:`eco`
+   * - S47
+     - rsi_port
+     - release 1.1: ``signoff run signoff/rsi_port_eco.toml -j 6 --release`` within ``make -j2 signoff SIGNOFF_FLAGS=--release`` in a clean clone of ``4792971`` (empty build and environment), on the ECO rebuilt there from release 1.0's rebuilt partition: SIGNOFF PASS, 30 passed (28 min); lock 1 of 1; frozen 9 of 9 with 8 cells added, 6 removed, 0 moved, 20 nets routed again; record 16 of 16
+     - +32.3
+     - 0
+     - +5.2 (FF)
+     - not applicable
+     - drc pass
+     - 4,606.3
+     - :doc:`eco`
+   * - S48
+     - marten_rsi
+     - release 1.1: ``signoff run signoff/marten_rsi_eco.toml -j 12 --release`` in the same run after S47: SIGNOFF PASS, 31 passed (49 min, drc 50 min); lock 1 of 1; frozen 9 of 9 with nothing added, removed, moved or routed; 159.28 mW; IR 1.42%; levels pass; goals 7 of 7; record 17 of 17
+     - +4.0
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 2,898.7
+     - :doc:`eco`

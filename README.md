@@ -37,7 +37,7 @@ written with its arcs in a fixed order, and `make views-repeat` shows
 repeated writes equal byte for byte ("Liberty arc order" in the same
 record).
 
-**Release 1.1** is in preparation and has no commit yet. Its one change:
+**Release 1.1** is commit `4792971` (tag `release-1.1`). Its one change:
 a frame that ends with `mac_error` takes its descriptor's queue from
 `CONTROL.MISS_QUEUE`, hit or miss, so that no damaged frame reaches a
 time-sensitive queue (interface manual, "Frame outcomes"). It is made as
@@ -47,20 +47,31 @@ change as the patch `eco/error_queue.patch` on a copy in `build/`, and
 `flow/eco/` finds the changed cone from the two syntheses, places it in
 free sites beside its pins in release 1.0's database, routes only the
 touched nets in a session of their own and carries their wires back, so
-that the ECO's database keeps release 1.0's module hierarchy (E8). The
-top's database is release 1.0's, its eight partition instances on the
-ECO'd partition's abstract. In the working build the ECO added 8 cells,
-removed 6, moved none and routed 20 nets again, as the cone query had
-predicted; `signoff run` gave SIGNOFF PASS on both ECO configurations with
-their `[frozen]` tables and goals (S44, `rsi_port-eco`, 29 passed; S45,
-`marten_rsi-eco` with S44, 30 passed, nothing at the top added, removed,
-moved or routed), with release 1.0's figures (setup +32.3 and +4.0 ps,
-hold +5.2 and +6.2 ps at FF, 19.44 and 159.28 mW, IR 0.45% and 1.42%),
-and every own check passed on the ECO'd design (scan chains cell for cell
-as in release 1.0, targets and flat timing, flat IR, the four-state
-check, the hand-off set against its own manifest in `handoff/release-1.1/`).
-The clean-clone release run of 1.1 is still to come
-([runs/eco.rst](runs/eco.rst)).
+that the ECO's database keeps release 1.0's module hierarchy. The top's
+database is release 1.0's, its eight partition instances on the ECO'd
+partition's abstract. In a clean clone of `4792971` with an empty build,
+under an empty environment, `make -j2 signoff SIGNOFF_FLAGS=--release`
+rebuilt release 1.0 at both levels from the committed files, applied the
+ECO at both levels (8 cells added, 6 removed, none moved, 20 nets routed
+again, as the cone query had predicted), gave SIGNOFF PASS with the
+release bars on both ECO configurations (S47, `rsi_port-eco`, 30 passed;
+S48, `marten_rsi-eco` with S47, 31 passed; nothing at the top added,
+removed, moved or routed) and passed every own check on the ECO'd design:
+scan shift with the chains cell for cell as release 1.0's, the four-state
+check, the target checks and flat timing, flat IR, and the hand-off set
+against `handoff/release-1.1/manifest.csv` with release 1.0's pin order
+and budgets. The run took 4 h 41 min on 15 cores
+([runs/eco.rst](runs/eco.rst), "Release 1.1").
+
+| | Release 1.0 (S32, S33) | Release 1.1 (S47, S48) |
+|---|---|---|
+| rsi_port cells (synthesis count), cell area | 25,988, 4,606.14 um2 | 25,986, 4,606.27 um2 |
+| Setup slack at SS, rsi_port / marten_rsi | +32.3 / +4.1 ps | +32.3 / +4.0 ps |
+| Hold slack at FF, rsi_port / marten_rsi | +5.1 / +6.2 ps | +5.2 / +6.2 ps |
+| Power (estimate), rsi_port / marten_rsi | 19.436 / 159.27 mW | 19.438 / 159.28 mW |
+| Static IR drop (estimate), rsi_port / marten_rsi | 0.45% / 1.42% | 0.45% / 1.42% |
+| Wire length, rsi_port | 241,537 um | 241,602 um |
+| Frozen check against release 1.0 (added, removed, moved, rerouted) | not applicable | rsi_port 8, 6, 0, 20; marten_rsi 0, 0, 0, 0 |
 
 ![rsi_port ECO](runs/rsi_port_eco.png)
 
@@ -142,7 +153,9 @@ check on the routed design, the hand-off set (`make handoff`: views,
 resolved SDCs, flat timing reports, the manifest, the pin order and the
 partition budgets, checked by `make handoff-check`), and release 1.0:
 `make -j2 signoff` whole in a clean clone (S32, S33) and `signoff run
---release` at both levels (S34, S35).
+--release` at both levels (S34, S35); release 1.1: the ECO at both levels
+and `make -j2 signoff SIGNOFF_FLAGS=--release` whole in a clean clone
+(S47, S48) with every own check on the ECO'd design.
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Five changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -173,18 +186,15 @@ Open:
   `u_port7`'s last lockup latch; hold +5.1 ps at FF from `rst_n` inside the
   partition; flat hold +5.4 ps at FF on a shift hop inside each partition.
   Each cure rebuilds at least one level, so they stand as they are.
-- Release 1.1 (above): the clean-clone release run, `make -j2 signoff
-  SIGNOFF_FLAGS=--release` in an empty build, and the README at "Release
-  1.1". A timing trial of `make -j2 signoff` (without the release bars) in
-  a clean clone of `e30f44f`, run under an empty environment, took 4 h 47
-  min (09:19 to 14:06): release 1.0's partition to views 1 h 54 min, its
-  top to views 1 h 13 min after that, both sign-off runs passed (28 and 29
-  passed; the lock check is not applicable outside the project's own
-  folder), but the own checks failed: `xcheck-eco` stopped with `XCHECK
-  FAIL: FLOW_HOME is not set` (the empty environment), and the hand-off
-  check met the manifest of trial inputs that the clone still held.
-  `make signoff` must set FLOW_HOME for the four-state check before the
-  release run.
+- Release 1.1's ECO lists its touched nets in an order that follows the
+  database's object handles, so `eco.txt`, `touched.txt` and `wires.txt`
+  came out in another order in the release clone than in the working build
+  (the same 20 nets and wires sorted; the final netlist and the three
+  Liberty views the same files). Nothing reads that order, but the files
+  do not repeat byte for byte.
+- `make signoff` runs its parts one after another where they depend on
+  each other; release 1.0's partition route (81 min) and the top's
+  sign-off run (49 min, drc most of it) are most of its 4 h 41 min.
 - The known weaknesses below: the cycle of a frame's destination-table
   read, which the top's bench cannot pin, one `pclk` start phase for all
   sign-off runs, the untested wrap of the 32-bit counts, the `scan_en`
@@ -296,16 +306,17 @@ layouts the same as the recorded ones):
 check passes; the hand-off set is then in `build/handoff/`, equal to
 `handoff/manifest.csv`.
 
-Release 1.1 is built and signed off from this repository's main branch
-(release 1.0's stages first, since they are the ECO's start):
+Release 1.1 is built and signed off from its tag (release 1.0's stages
+first, since they are the ECO's start):
 
-    git clone <repository> marten-rsi && cd marten-rsi
+    git clone <repository> marten-rsi && cd marten-rsi && git checkout release-1.1
     make -j2 signoff SIGNOFF_FLAGS=--release
 
 which fails unless both ECO levels give SIGNOFF PASS with the release bars
 (their record checks compare the figures with `runs/signoff.csv`) and every
 own check passes; the hand-off set is then in `build/handoff_eco/`, equal
-to `handoff/release-1.1/manifest.csv`.
+to `handoff/release-1.1/manifest.csv`. Later commits of main build the
+same way.
 
 ## Layout of the repository
 
