@@ -77,12 +77,12 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=reset_both",
-      "+test=short_frames",
+      "+test=runts_after_long,short_frames",
       "+test=idle_beats",
       "+test=counter_bypass",
       "+test=fragments",
       "+test=init_traffic",
-      "+test=ecc",
+      "+test=ecc,inject_race",
       "+test=tables",
       "+test=drops_aborts"
     ]

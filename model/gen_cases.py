@@ -1650,7 +1650,171 @@ def drops_aborts(case):
     case.wait_apb()
     traffic(case, port_streams, 20, miss_rate=0.5)
     case.drain()
+    error_sweep(case, port_streams)
     finish(case, port_streams)
+
+
+def error_sweep(case, port_streams):
+    """Frames with the mac error flag among good frames of the same stream, on the ip, null and
+    source streams of every port, first while their entries are in place and then after they are
+    emptied.  Each half takes two values of MISS_QUEUE that differ in every bit, and while the
+    entries are in place neither value is a stream's queue, so that an error frame which keeps its
+    stream's queue, or a good frame which takes the miss queue, shows in every bit."""
+    rng = case.rng
+    for present in (True, False):
+        if not present:
+            for port in range(8):
+                model = case.ports[port]
+                for target, table in ((TARGET_WAY0, model.way[0]), (TARGET_WAY1, model.way[1]),
+                                      (TARGET_STASH, model.stash)):
+                    for index, word in enumerate(table):
+                        if word:
+                            case.table_write(port, target, index, 0, changed_only=True)
+        queues = {}
+        for port in range(8):
+            model = case.ports[port]
+            taken = {(word >> 114) & 7 for word in model.way[0] + model.way[1] + model.stash if word}
+            queues[port] = rng.choice([value for value in range(8) if not {value, value ^ 7} & taken])
+        for round_number in range(2):
+            for port in range(8):
+                case.apb_write(port, CONTROL, queues[port] ^ (7 * round_number))
+            case.wait_apb()
+            # each frame starts 6 cycles after the one before, or in the cycle after its last beat
+            for port in range(8):
+                previous = 4
+                for maker in port_streams[port].makers[:3]:
+                    for error in (0, 1, 0, 1, 1, 0):
+                        size = rng.choice([64, 64, 64, 80, 100])
+                        beats = (size + 15) // 16
+                        case.frame(port, max(1, 7 - previous), maker(), size,
+                                   error_beat=rng.randrange(1, beats + 1) if error else 0)
+                        previous = beats
+            case.drain()
+
+
+def runts_after_long(case):
+    rng = case.rng
+
+    # a runt is the first frame of every port after power-up
+    for port in range(8):
+        header = FrameBytes((rng.getrandbits(46) << 2) | 2, (rng.getrandbits(46) << 2) | 2, rng=rng)
+        size = 1 + 5 * port % 16
+        case.frame(port, 4 + port, header, size, nbeats=1, last_bytes=size)
+    case.drain()
+    for port in range(8):
+        case.events(port, clear=False)
+    case.wait_apb()
+
+    port_streams = {port: light_streams(case, port, misses=False) for port in range(8)}
+    case.wait_apb()
+    long_sweep(case, port_streams)
+    for port in range(8):
+        for stream in port_streams[port].hits:
+            case.counter_exact(port, stream)
+        case.events(port, clear=False)
+    case.wait_apb()
+
+    # a core reset between a long frame and the runt after it
+    for port in range(8):
+        case.frame(port, 6, port_streams[port].makers[port % 3](), 16369 + 2 * port)
+    case.drain()
+    case.core_reset()
+    case.wait_init()
+    for port in range(8):
+        header = port_streams[port].makers[port % 3]()
+        case.frame(port, 3 + port, header, 16 - port, nbeats=1, last_bytes=16 - port)
+    case.drain()
+    port_streams = {port: light_streams(case, port, misses=False) for port in range(8)}
+    case.wait_apb()
+    long_sweep(case, port_streams, rounds=1)
+    for port in range(8):
+        for stream in port_streams[port].hits:
+            case.counter_exact(port, stream)
+    finish(case, {})
+
+
+def long_sweep(case, port_streams, rounds=2):
+    """On every port, frames of 1,024 beats or more, ending at 16,384 bytes, at 16,369 to 16,383,
+    beyond the length limit, or cut off by the start beat of the runt behind them.  Each is followed,
+    after a gap of 1 to 60 cycles, by a one-beat runt of the same stream and then by two 64-byte
+    frames of it.  Over the ports the runts take every byte count from 1 to 16 in each round, the
+    16 at times given as 0, 17 or 31."""
+    rng = case.rng
+    gaps = [1, 2, 3, 5, 6, 7, 17, 60]
+    for port in range(8):
+        makers = port_streams[port].makers
+        for index in range(4 * rounds):
+            make = makers[(port + index) % len(makers)]
+            kind = index % 4
+            if kind == 0:
+                case.frame(port, 6, make(), 16384)
+            elif kind == 1:
+                case.frame(port, 6, make(), 16369 + rng.randrange(15))
+            elif kind == 2:
+                case.frame(port, 6, make(), rng.choice([16385, 16400, 20000]))
+            else:
+                beats = rng.choice([1024, 1025, 1100])
+                case.frame(port, 6, make(), 16 * beats, eop=False, nbeats=beats, last_bytes=16)
+            size = (2 * port + index) % 16 + 1
+            last_bytes = rng.choice([16, 0, 17, 31]) if size == 16 else size
+            case.frame(port, gaps[(port + 3 * index) % len(gaps)], make(), size, nbeats=1, last_bytes=last_bytes)
+            case.frame(port, 6, make(), 64)
+            case.frame(port, 6, make(), 64)
+    case.drain()
+
+
+def inject_race(case):
+    """An ECC_INJECT write that meets the update which takes the flips it replaces.  While flip A
+    waits on bit 22 of the frame count, the write sets a double flip, and a frame of one stream
+    steps across it one cycle an attempt on ports 0 and 7.  A second frame of the stream then
+    updates it after the write is done, so that the write first leaves the count poisoned at the
+    first update, the update first corrects bit 22 and poisons the count at the second, and a
+    write whose flips were lost leaves it clean.  The write reaches port 0 some 27 cycles and port
+    7 some 33 cycles after the bench issues it, and the update takes the flips 8 or 9 cycles after
+    the frame's last beat, so the offsets pass the meeting by 6 cycles or more on either side."""
+    rng = case.rng
+    held = (1 << 16) | 22
+    racing = (3 << 16) | 34 | (35 << 8)
+    ports = (0, 7)
+    flows = {port: [spare_stream(case, port, parity) for parity in (0, 1)] for port in ports}
+    case.wait_apb()
+    case.emit("KY", 0)
+    for port in ports:
+        for offset in range(10, 32):
+            stream, make = flows[port][offset % 2]
+            case.apb_write(port, ECC_INJECT, held)
+            case.wait_apb()
+            update_first = copy.deepcopy(case.ports[port])
+            header = make()
+            case.apb_write(port, ECC_INJECT, racing)
+            case.frame(port, 0, header, 64, absolute=case.now + offset)
+            update_first.frame(header.data, 64, False)
+            update_first.write(ECC_INJECT, racing)
+            case.quiet()
+
+            header = make()
+            size = 64 + rng.randrange(16)
+            case.frame(port, 6, header, size)
+            update_first.frame(header.data, size, False)
+            case.drain()
+            write_first = case.ports[port]
+            write_first.counter_command(stream)
+            update_first.counter_command(stream)
+            case.emit("AY", port, stream, 0, *["%x" % value for value in write_first.result + update_first.result])
+            case.apb_read(port, ECC_INJECT)
+
+            # the clear leaves the count zero in either order, and the event counts that differ are
+            # cleared after the sweep
+            case.apb_write(port, COUNTER_CMD, stream | (1 << 16))
+        case.wait_apb()
+
+        # a sweep that no longer crosses the meeting sees one order only
+        case.emit("KY", 3)
+        case.apb_write(port, ECC_CORRECTED, 0)
+        case.apb_write(port, ECC_UNCORRECTABLE, 0)
+        for stream, _ in flows[port]:
+            case.counter_exact(port, stream)
+    finish(case, {})
 
 
 RUNS = {
@@ -1666,6 +1830,8 @@ RUNS = {
     "tables": (tables, 10),
     "ecc": (ecc, 11),
     "drops_aborts": (drops_aborts, 12),
+    "runts_after_long": (runts_after_long, 13),
+    "inject_race": (inject_race, 14),
 }
 
 

@@ -260,6 +260,8 @@ class Port:
         else:
             key_type, stream, queue, _ = entry_fields(match)
             hit = 1
+        if error:
+            queue = self.control & 7
         self.events["frames_out"] += 1
         counted = hit and not error
         if counted:

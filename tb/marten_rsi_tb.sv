@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// a copy of the sources names its own case folder
+`ifndef RSI_CASES
+`define RSI_CASES "tests/cases/"
+`endif
+
 module marten_rsi_tb;
 
   // clocks
@@ -146,6 +151,8 @@ module marten_rsi_tb;
   longint landing_low [int];
   longint landing_high [int];
   int race_mixed;
+  int first_outcomes;
+  int second_outcomes;
   apb_op_t apb_queue [$];
   int served [int];
   int cleared [int];
@@ -209,6 +216,7 @@ module marten_rsi_tb;
 
   bit trace;
   string test_name;
+  string case_names [$];
   int seed;
   int case_file;
 
@@ -705,6 +713,10 @@ module marten_rsi_tb;
                        op.target, op.register, values[0], values[1], values[2], values[3], values[4],
                        op.values[0], op.values[1], op.values[2], op.values[3], op.values[4],
                        op.others[0], op.others[1], op.others[2], op.others[3], op.others[4]));
+      if (before_match)
+        first_outcomes++;
+      else
+        second_outcomes++;
       return;
     end
     if (op.kind == "AX") begin
@@ -1053,6 +1065,18 @@ module marten_rsi_tb;
             return;
           end
         end
+        "KY": begin
+          void'($sscanf(line, "%s %d", command, first));
+          if (first_outcomes < first || second_outcomes < first) begin
+            fail($sformatf("%0d counter reads gave the first outcome and %0d the second, at least %0d of each expected",
+                           first_outcomes, second_outcomes, first));
+            return;
+          end
+          if (first > 0)
+            $display("%0d counter reads gave the first outcome and %0d the second", first_outcomes, second_outcomes);
+          first_outcomes = 0;
+          second_outcomes = 0;
+        end
         "AW", "AR", "AQ", "AE", "AP", "AC", "AX", "AY", "AD", "Z", "AT": begin
           op.kind = command;
           op.adjust = 0;
@@ -1111,10 +1135,11 @@ module marten_rsi_tb;
     phase_drawn = 1'b1;
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
       watchdog_cycles = 400000;
-    path = {"tests/cases/", test_name, ".txt"};
-    case_file = $fopen(path, "r");
-    if (case_file == 0)
-      fail({"cannot open ", path});
+    for (int index = 0, first = 0; index <= test_name.len(); index++)
+      if (index == test_name.len() || test_name.getc(index) == ",") begin
+        case_names.push_back(test_name.substr(first, index - 1));
+        first = index + 1;
+      end
 
     failed = 1'b0;
     cycle = 0;
@@ -1155,11 +1180,31 @@ module marten_rsi_tb;
       full_takes[port] = 0;
     end
     race_mixed = 0;
+    first_outcomes = 0;
+    second_outcomes = 0;
     mac_valid = 0;
     lane_ready = 0;
 
     wait (cycle > core_release_at);
-    run_case();
+
+    // a later case starts from a reset of both domains, as the first does from power-up
+    foreach (case_names[index]) begin
+      if (index > 0) begin
+        reset_pulse("RB", 0, 64);
+        wait (cycle > core_release_at);
+        time_increment = 1;
+        lane_mode = '{0, 0};
+        measuring = 1'b0;
+        landing_low.delete();
+        landing_high.delete();
+      end
+      path = {`RSI_CASES, case_names[index], ".txt"};
+      case_file = $fopen(path, "r");
+      if (case_file == 0)
+        fail({"cannot open ", path});
+      run_case();
+      $fclose(case_file);
+    end
     if (!failed) begin
       print_figures();
       if (races.size() > 0) begin

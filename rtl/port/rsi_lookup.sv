@@ -301,7 +301,7 @@ module rsi_lookup
                            best_hit ? best_type : KEY_EMPTY,
                            best_hit,
                            info_length,
-                           best_hit ? best_queue : miss_queue,
+                           best_hit & ~info_error ? best_queue : miss_queue,
                            best_hit ? best_stream_id : 9'd0,
                            info_timestamp};
 

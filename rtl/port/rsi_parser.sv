@@ -87,6 +87,7 @@ module rsi_parser (
   logic       frame_open;
   logic [9:0] beat_count;
   logic       frame_long;
+  logic       frame_long_now;
   logic       error_seen;
   logic [2:0] since_start;
   logic       start_beat;
@@ -150,8 +151,10 @@ module rsi_parser (
     end
   end
 
-  assign length_runt = ~frame_long & (length_sum < 15'd64);
-  assign length_reported = (frame_long | length_sum[14]) ? 14'd16383 : length_sum[13:0];
+  // frame_long belongs to the open frame; a start beat that ends its frame reads none
+  assign frame_long_now = frame_long & ~start_opens;
+  assign length_runt = ~frame_long_now & (length_sum < 15'd64);
+  assign length_reported = (frame_long_now | length_sum[14]) ? 14'd16383 : length_sum[13:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

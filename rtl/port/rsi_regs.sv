@@ -143,8 +143,22 @@ module rsi_regs
 
   // register writes
   logic write_now;
+  logic inject_write;
+  logic [1:0] inject_written;
 
   assign write_now = start & access_write;
+  assign inject_write = write_now & (access_address == REG_ECC_INJECT);
+
+  // The counters copy ECC_INJECT through two register stages, so an update that
+  // takes the flips in either of the two cycles after a write has the pattern from
+  // before it; the flips it clears are those of a later write, which stay.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_written <= 2'b00;
+    end else begin
+      inject_written <= {inject_written[0], inject_write};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -176,13 +190,13 @@ module rsi_regs
         counter_clear <= access_data[16];
         counter_stream <= access_data[8:0];
       end
-      if (write_now & (access_address == REG_ECC_INJECT)) begin
+      if (inject_write) begin
         inject_bit_a <= access_data[5:0];
         inject_bit_b <= access_data[13:8];
         inject_flip_a <= access_data[16];
         inject_flip_b <= access_data[17];
         inject_octets <= access_data[18];
-      end else if (inject_taken) begin
+      end else if (inject_taken & ~|inject_written) begin
         inject_flip_a <= 1'b0;
         inject_flip_b <= 1'b0;
       end
