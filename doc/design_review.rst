@@ -31,7 +31,7 @@ rule, a figure or a budget.
        loaded directly when the FIFO is empty, so a descriptor leaves the
        partition at most 4 cycles after the last beat and reaches its
        lane within 9.
-     - bench run test=short_frames, and ``FIGURE max_latency_cycles`` of
+     - bench run test=runts_after_long,short_frames, and ``FIGURE max_latency_cycles`` of
        bench run test=workload
    * - 2
      - The probes were fixed to the start beat, but the MAC may leave idle
@@ -143,7 +143,7 @@ rule, a figure or a budget.
        which always decode as uncorrectable, and updates do not add to it
        until the host clears it. The poison state is carried through the
        bypass and shown in ``COUNTER_STATUS``.
-     - bench run test=ecc
+     - bench run test=ecc,inject_race
    * - 12
      - After ``presetn`` alone, the APB side's ``ack`` and ``busy``
        synchronisers reset low. A new write then raised ``req`` at once

@@ -65,9 +65,11 @@ Clocks and resets
        while it is low.
      - 4 ``pclk`` cycles
 
-Both resets pass two-flop synchronisers, and every flop inside has a
-synchronous reset, so a reset needs running clocks and takes effect a few
-cycles after the pin falls. After ``rst_n`` rises, each partition initialises its tables
+Both resets pass two-flop synchronisers, and every control flop inside
+has a synchronous reset, so a reset needs running clocks and takes effect
+a few cycles after the pin falls. Data registers that are reloaded in
+every cycle or read only under a valid flag have none. After ``rst_n``
+rises, each partition initialises its tables
 and counters for 256 cycles. Frames that start during that time are
 ignored, and partition register accesses wait for it.
 ``STATUS.INIT_DONE`` shows the end. Either reset may be applied alone, and

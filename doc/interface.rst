@@ -22,8 +22,10 @@ Clocks and resets
    * - ``rst_n``
      - Core reset, active low, asynchronous at the top's pin. It is
        synchronised to ``clk`` (two flops) and to ``pclk`` (two flops), and
-       registered once more above each partition. Every flop has a
-       synchronous reset, so ``clk`` must run while ``rst_n`` is low.
+       registered once more above each partition. Every control flop has
+       a synchronous reset, so ``clk`` must run while ``rst_n`` is low.
+       Data registers that are reloaded in every cycle (the time bus) or
+       read only under a valid flag have none.
    * - ``presetn``
      - APB reset, active low, asynchronous at the pin, synchronised to
        ``pclk`` (two flops) and registered once more, so the APB side
@@ -79,8 +81,8 @@ Partition ``rsi_port``
    * - ``scan_out``
      - out
      - 4
-     - Scan chain outputs (east), low in the RTL; the chains are stitched
-       after placement
+     - Scan chain outputs (east), low in the RTL, and the chains are
+       stitched after placement
    * - ``mac_valid``
      - in
      - 1
@@ -172,8 +174,11 @@ Frame outcomes
    * - Frame of 64 bytes or more, no error
      - Lookup, descriptor, stream counters updated on a hit
    * - Frame of 64 bytes or more with ``mac_error``
-     - Lookup and descriptor with the error bit set. Stream counters are
-       not updated
+     - Lookup and descriptor with the error bit set and the queue from
+       ``CONTROL.MISS_QUEUE``, on a hit as on a miss, so that no damaged
+       frame reaches a stream's queue. Hit, stream ID, key type and the
+       other fields are those of the same frame without error. Stream
+       counters are not updated
    * - Frame shorter than 64 bytes (runt), with or without error
      - Dropped: no descriptor, no stream count. ``RUNT_DROPS`` counts it
    * - Lookup miss
@@ -193,7 +198,7 @@ Frame outcomes
        beat, including one that opened no frame
    * - Beat with ``mac_valid`` high and no open frame, not a start beat
      - Ignored
-   * - Start beat while the initialiser runs
+   * - Start beat too soon after reset (see `Initialisation`_)
      - The frame is ignored entirely, as in reset (no count anywhere)
 
 Parsing and keys
@@ -316,12 +321,13 @@ the code cannot prevent.
 
 Every counter operation (a frame update, a host read or a clear) writes
 its word back, so a corrected error is repaired by the next operation on
-that stream. Each read that finds a correctable error counts once in
-``ECC_CORRECTED``, and each read that finds an uncorrectable word,
-poisoned ones included, counts once in ``ECC_UNCORRECTABLE``, whether
-the read is a frame update's or the host's. A host read of a poisoned
-count returns its stored data bits. The host
-sees each count's state in ``COUNTER_STATUS``.
+that stream. Each word read that finds a correctable error counts once
+in ``ECC_CORRECTED``, and each word read that finds an uncorrectable
+word, poisoned ones included, counts once in ``ECC_UNCORRECTABLE``,
+whether the read is a frame update's or the host's, so an operation that
+finds errors in both its frame and its octet word counts twice. A host
+read of a poisoned count returns its stored data bits. The host sees each
+count's state in ``COUNTER_STATUS``.
 
 Updates and host operations on one stream take effect in the order in
 which their frames resolve or their commands reach the partition, with
@@ -367,10 +373,11 @@ cycles. The FIFO holds 4 descriptors, counting the one offered on
 ``desc_data``. A frame that resolves while 4 descriptors are held is
 dropped, unless ``desc_ready`` takes one in the same cycle. Otherwise its
 descriptor enters the FIFO at the end of that cycle. The output register
-is loaded directly when the FIFO is empty, so a descriptor that finds it
-empty is on ``desc_data`` with ``desc_valid`` in the next cycle, 4 cycles
-after the last beat. ``desc_valid`` stays high and ``desc_data`` stable
-until ``desc_ready`` takes it.
+is loaded directly when the FIFO is empty or its only descriptor is taken
+in the same cycle. Such a descriptor is on ``desc_data`` with
+``desc_valid`` in the next cycle, 4 cycles after the last beat.
+``desc_valid`` stays high and ``desc_data`` stable until ``desc_ready``
+takes it.
 
 Time
 ~~~~
@@ -434,7 +441,9 @@ For 256 cycles after its reset ends, each partition writes every way
 entry empty (all zero) and every counter word zero with valid check bits
 (all-zero codeword). The stash, the destination table and the status
 registers are reset by ``rst_n`` itself. ``STATUS.INIT_DONE`` rises when
-the initialiser ends.
+the initialiser ends. A start beat in the first 255 cycles in which
+``rst_n`` is high at the partition's pin is ignored, and one in any later
+cycle opens a frame.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -442,7 +451,8 @@ Partition registers
 Register addresses are word addresses (APB address bits [11:2]). Reading
 an address not listed gives read data 0 and an error response; writing
 one does nothing and gives an error response. Writing a read-only
-register does nothing and gives no error.
+register does nothing and gives no error. Bits outside a register's
+listed fields read as 0, and writing them has no effect.
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +471,9 @@ register does nothing and gives no error.
      - ``CONTROL``
      - RW
      - 0
-     - [2:0] ``MISS_QUEUE``, the queue of descriptors that miss
+     - [2:0] ``MISS_QUEUE``, the queue of descriptors that miss or carry
+       the error bit. A frame takes ``MISS_QUEUE`` as it stands in the
+       cycle in which the frame resolves
    * - 0x002
      - ``STATUS``
      - RO
@@ -556,7 +568,13 @@ register does nothing and gives no error.
      - 0
      - Uncorrectable counter errors
 
-RC registers are 32-bit event counts that wrap. Any write clears one.
+RC registers are 32-bit event counts that wrap. Any write clears one. A
+clear keeps the events of its own cycle. An event counts within 9 cycles
+after the last beat of its frame (for ``ABORTS``, after the start beat
+that ends the frame). An event that a command causes counts within 10
+cycles after the command's request reaches the partition, or after the
+initialiser ends if that is later. A read or clear in that time may or
+may not include the event.
 
 Table operations
 ^^^^^^^^^^^^^^^^
@@ -568,7 +586,8 @@ write of ``TABLE_CMD`` completes (its chain response is sent) only when
 the operation is done. A way access waits for a cycle in which no probe
 reads that way. A stash index at or above ``STASH_ENTRIES``, or a
 destination index at or above ``DEST_ENTRIES``, does nothing and gives
-an error response.
+an error response. ``TABLE_CMD`` reads back as written, also after a
+refused command.
 
 A destination table entry in ``TABLE_DATA`` is [47:0] DMAC (first byte
 in [47:40]), [59:48] VID, [71:60] tag and [127] valid. Other bits read
@@ -625,6 +644,14 @@ an update that resolves after it counts from zero.
 write of the selected count by an update or a clear (to any stream,
 never the write-back of a plain host read)
 flips the named codeword bits as stored, and the flip bits then clear.
+With flip A and flip B on the same bit, the bit is flipped twice, and the
+word is stored unchanged. Which of an update or clear and an
+``ECC_INJECT`` write comes first is free where the write's request
+reaches the partition within 1 cycle after the update resolves or the
+clear's request arrives. An earlier write is taken by that update or
+clear, and a later one waits for the next. Where an update or clear of an
+even and one of an odd stream ID write in the same cycle, the even one
+takes the flips.
 
 Top ``marten_rsi``
 ------------------
@@ -692,11 +719,13 @@ Top ``marten_rsi``
    * - ``scan_in``, ``scan_out``
      - in, out
      - 4 each
-     - Core scan chains, west and east
+     - Core scan chains, west and east. ``scan_out`` is low in the RTL,
+       and the chains are stitched after placement
    * - ``scan_apb_in``, ``scan_apb_out``
      - in, out
      - 1 each
-     - Scan chain of the ``pclk`` registers
+     - Scan chain of the ``pclk`` registers. ``scan_apb_out`` is low in
+       the RTL, and the chain is stitched after placement
 
 Merger
 ~~~~~~
@@ -792,6 +821,8 @@ Top registers (target 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 These live in the ``pclk`` domain and answer while the core is in reset.
+Bits outside a register's listed fields read as 0, and writing them has
+no effect.
 
 .. list-table::
    :header-rows: 1
@@ -823,4 +854,7 @@ These live in the ``pclk`` domain and answer while the core is in reset.
      - 0
      - [0] a core reset was seen since this bit was cleared
 
-Unlisted top addresses give PSLVERR, with read data 0.
+Unlisted top addresses give PSLVERR, with read data 0. Writing a
+read-only top register does nothing and gives no error. ``SCRATCH`` and
+``RESET_EVENTS`` are reset by ``presetn`` alone. ``RESET_EVENTS[0]``
+stays set while the core is in reset, so a clear then has no effect.

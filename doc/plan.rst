@@ -345,6 +345,18 @@ count became a valid wrong count. A further bit error in a poisoned word
 is a third error in one word and can decode as correctable, as in any
 SEC-DED code.
 
+``ECC_INJECT`` is held in ``rsi_regs`` and reaches the counters through
+two register stages: the error pattern (both flips as one 64-bit mask, so
+two flips of one bit cancel), and then its decode as a clean and as a
+poisoned word, which the bypass needs and which is too deep for the
+encode stage. Three cycles after the register write at the earliest, the
+first update or clear in the encode stage (*t* + 4) takes the pattern,
+the even half first when both halves have one in the same cycle, and the
+pattern is XORed into the codeword that is written. A take in the cycle
+of an ``ECC_INJECT`` write or in either of the two cycles after it uses
+the pattern from before that write, so ``rsi_regs`` then keeps the flips
+of that write for the next update or clear.
+
 Stash sizing
 ------------
 
@@ -837,7 +849,11 @@ Resets
      - Two flops to ``pclk``
      - 4 ``pclk`` cycles
 
-Every flop has a synchronous reset, so the clocks must run during reset.
+Every control flop has a synchronous reset, so the clocks must run during
+reset. Data registers that are reloaded in every cycle or read only under
+a valid flag have none (the time bus, the descriptor store, the data
+fields of the register chain, the parser's beat registers, the counter
+pipeline's data, and the skid and lane data of the merger).
 The ``clk`` part of ``rst_n`` covers the synchroniser (2), the partition's
 reset register (1), the 8 hops of the register chain and the descriptor
 path's 10 stages, 21 cycles, with about three times that as margin. The
@@ -903,8 +919,12 @@ every drop at a full FIFO and every lane beat in its cycle.
        ``pclk`` cycles after the APB side leaves reset
    * - ``reset_both``
      - Both resets together from a random start state
-   * - ``short_frames``
-     - 1 to 4 beats, 49 to 64 bytes, on all four ports of a lane
+   * - ``runts_after_long,short_frames``
+     - One-beat runts of 1 to 16 bytes after frames of 1,024 beats or more
+       (ended at and beyond the length limit, or cut off by the runt's
+       start beat), after a core reset, and as the first frame after the
+       initialiser. Then 1 to 4 beats, 49 to 64 bytes, on all four ports
+       of a lane
    * - ``idle_beats``
      - Random idle cycles inside frames around beats 1, 2 and 3
    * - ``counter_bypass``
@@ -919,7 +939,9 @@ every drop at a full FIFO and every lane beat in its cycle.
      - Single and double errors injected by ``ECC_INJECT``, poisoning,
        read and clear, a poisoned count beside clean streams of its half,
        and a clear that meets an update of its stream while an injection
-       waits
+       waits. Then an ``ECC_INJECT`` write swept across the update that
+       takes the previous flips, on even and odd streams, where each read
+       must show one order of the two and both orders must occur
    * - ``tables``
      - Writes and reads of both ways, the stash and the destination table,
        every key type and priority, unmatched destinations, unmapped
@@ -931,9 +953,12 @@ every drop at a full FIFO and every lane beat in its cycle.
      - Lane backpressure, descriptor FIFO drops, aborts, and single-beat
        frames that start too early inside an open frame. At least 20
        frames must resolve at a full FIFO in a cycle in which it hands a
-       descriptor on
+       descriptor on. Frames with ``mac_error`` among good frames of the
+       same stream on every key type, hit and miss, under two
+       ``MISS_QUEUE`` values a port that differ in every bit
 
-The bench is run by ``signoff`` on the RTL and on the synthesised and
+A run that names two cases plays the second after a reset of both
+domains. The bench is run by ``signoff`` on the RTL and on the synthesised and
 final netlists from random start states. ``signoff`` also measures line
 and branch coverage, draws mutants over all modules and over control
 logic, proves the final netlist equal to the synthesised one and to the
