@@ -1169,3 +1169,43 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 2,898.7
      - :doc:`eco`
+   * - P12
+     - rsi_port
+     - the partition from RTL with both repairs and the error-queue change (commit ``cbf5765``), committed settings, 8 threads, to views in 59 min
+     - +28.7 (global route)
+     - 0
+     - +11.8 (FF, global route)
+     - 0
+     - 0 (router)
+     - 4,571.3
+     - :doc:`repairs`
+   * - T18
+     - marten_rsi
+     - the top from RTL on P12's views; final stage stopped on the T17 swap list (``eco_vt: no instance``), then run with an empty list and timed by ``signoff run --only slack,electrical,clocks``: ``scan_out[1]`` -9.3 ps at SS, 7 slews over at SS
+     - -9.3 (SS, ``scan_out[1]``)
+     - -9.3
+     - +3.2 (FF)
+     - 0
+     - 0 (router)
+     - 2,904.6
+     - :doc:`repairs`
+   * - T18e
+     - marten_rsi
+     - T18's final stage again with its own list of 24 threshold-voltage swaps (``flow/marten_rsi/eco_vt.tcl``)
+     - see S50
+     - 0
+     - see S50
+     - 0
+     - 0 (router)
+     - 2,904.6
+     - :doc:`repairs`
+   * - S49
+     - rsi_port
+     - ``make -j2 signoff`` on P12: ``signoff run signoff/rsi_port.toml -j 6 --record``: SIGNOFF PASS, 28 passed; 19.34 mW; the same figures in a second run of the same make
+     - +42.1
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 4,571.3
+     - :doc:`repairs`

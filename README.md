@@ -10,7 +10,35 @@ times in a row, bridges APB into the core clock, chains configuration and
 time through the partitions, and merges the eight descriptor streams onto two
 lanes to the host queue engine.
 
-![marten_rsi placed](runs/marten_rsi_place.png)
+The design on `main` carries two repairs of `rsi_port` made after release
+1.1 (a one-beat runt after a frame of 1,024 beats or more was delivered as
+a 16,383-byte frame, and an `ECC_INJECT` write that met the update taking
+the previous flips was lost), each with a bench case that fails on the old
+RTL, and release 1.1's change (error frames take `CONTROL.MISS_QUEUE`) as
+part of the RTL. Both levels went through the flow again from synthesis
+(P12, T18) with a new list of threshold-voltage swaps on the routed top
+(T18e), and `signoff run --record` gave SIGNOFF PASS at both levels (S49,
+`rsi_port`, 28 passed; S51, `marten_rsi` with S49, 29 passed). The own
+checks passed on those runs: scan shift of every chain, the four-state
+check, the target checks, flat timing and flat IR, and the hand-off
+checks against the manifest, pin order and budgets written from these
+layouts. The two levels were built in the working build, not in a clean
+clone, and no release run (`--release`) was made of them. The record is
+[runs/repairs.rst](runs/repairs.rst). Release 1.1's ECO flow
+(`flow/eco/`, `eco/error_queue.patch`, `signoff/*_eco.toml`,
+`designs/*_eco.json` and `scripts/checks_eco.mk`) stays in the tree but is
+no longer part of the build or CI; it runs at commit `4792971`.
+
+| | Release 1.1 (S47, S48) | `main` (S49, S51) |
+|---|---|---|
+| rsi_port cells (synthesis count), cell area | 25,986, 4,606.27 um2 | 25,948, 4,571.3 um2 |
+| rsi_port die, marten_rsi die | 126.14 x 162.00 um, 1,117.15 x 179.28 um | 125.71 x 162.00 um, 1,113.70 x 179.28 um |
+| Setup slack at SS, rsi_port / marten_rsi | +32.3 / +4.0 ps | +42.1 / +6.4 ps |
+| Hold slack at FF, rsi_port / marten_rsi | +5.2 / +6.2 ps | +6.2 / +4.3 ps |
+| Power (estimate), rsi_port / marten_rsi | 19.438 / 159.28 mW | 19.34 / 158.42 mW |
+| Static IR drop (estimate), rsi_port / marten_rsi | 0.45% / 1.42% | 0.42% / 1.42% |
+| Wire length, rsi_port / marten_rsi | 241,602 um / 361,815 um | 240,608 um / 362,238 um |
+| Flat worst setup at SS, hold at FF | +5.3 ps, +5.4 ps | +5.6 ps, +4.3 ps |
 
 **Release 1.0** is commit `6e207b9`. In a clean clone of it, `make -j2
 signoff` rebuilt both levels from the committed files to GDS, views and
@@ -37,7 +65,7 @@ written with its arcs in a fixed order, and `make views-repeat` shows
 repeated writes equal byte for byte ("Liberty arc order" in the same
 record).
 
-**Release 1.1** is commit `4792971` (tag `release-1.1`). Its one change:
+**Release 1.1** is commit `4792971`. Its one change:
 a frame that ends with `mac_error` takes its descriptor's queue from
 `CONTROL.MISS_QUEUE`, hit or miss, so that no damaged frame reaches a
 time-sensitive queue (interface manual, "Frame outcomes"). It is made as
@@ -73,20 +101,15 @@ and budgets. The run took 4 h 41 min on 15 cores
 | Wire length, rsi_port | 241,537 um | 241,602 um |
 | Frozen check against release 1.0 (added, removed, moved, rerouted) | not applicable | rsi_port 8, 6, 0, 20; marten_rsi 0, 0, 0, 0 |
 
-![rsi_port ECO](runs/rsi_port_eco.png)
-
-The ECO's cells in `u_lookup` (labelled) and the 17 nets routed again
-(dark lines), over the released partition (E8).
-
 ![marten_rsi routed](runs/marten_rsi_route.png)
 
-The routed top (T17m) without its M8 and M9 straps: partitions with their
+The routed top (T18e) without its M8 and M9 straps: partitions with their
 SRAMs (grey) and cells (pale), the top's wires on M2 to M7 (M6 purple, M7
 teal), MAC pins magenta.
 
 ![north band](runs/marten_rsi_north.png)
 
-The north band over partitions 2 and 3 (x = 350 to 542 um): lane 0's
+The north band over partitions 2 and 3 (x = 350 to 542 um, T18e): lane 0's
 output stage and the skid buffers of ports 2 and 3 (flops blue, logic
 green), M6 and M7 only.
 
@@ -103,7 +126,7 @@ purple, taps red, the top's own roots green.
 
 ![rsi_port routed](runs/rsi_port_route.png)
 
-The routed partition (P11c): ways and counter banks grey, flops blue,
+The routed partition (P12): ways and counter banks grey, flops blue,
 logic green, clock buffers orange, M4 grey, M5 ochre.
 
 The pictures are drawn from the final databases by `make images`
@@ -112,32 +135,31 @@ The pictures are drawn from the final databases by `make images`
 ## Targets
 
 Slacks, power and IR drop rest on the fakeram SRAM models and are
-estimates. Run names refer to [runs/index.rst](runs/index.rst). S28 and
-S29 are whole `signoff run ... --record` runs on P11c and T17m with the
-RTL, bench and configurations of commit `a8d4259` (S28 started on
-`ff01f81`, whose sign-off inputs are the same); the release runs S32 to
-S35 on the rebuilt layouts gave the same figures. Flat figures are `make -k targets-routed` and `make
-flat-reports` on T17m's netlist and parasitics with P11c's in each
-partition copy; the flat IR figure is `make flat-ir-routed` on T17m's and
-P11c's final databases. The eight placements are compared in
-[handoff/placements.rst](handoff/placements.rst).
+estimates. Run names refer to [runs/index.rst](runs/index.rst). S49 and
+S51 are the `signoff run ... --record` runs of `make -j2 signoff` on P12
+and T18e (S51 with S49; S50, the first top run, failed only `ir`, see
+[runs/repairs.rst](runs/repairs.rst)). Flat figures are `make
+targets-routed` on S51's netlist and parasitics with S49's in each
+partition copy; the flat IR figure is `make flat-ir-routed` on T18e's and
+P12's final databases with the two runs' power. The eight placements are
+compared in [handoff/placements.rst](handoff/placements.rst).
 
 | Target | Limit | Measured | From |
 |---|---|---|---|
-| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S28 and S29 |
+| Port rate, one 64-byte frame every 6 cycles | at least 148.8 Mframes/s | 148.81 | bench run test=workload, S49 and S51 |
 | Latency, last beat in to descriptor out | at most 10 cycles | 9 | same runs |
-| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +32.3 ps; marten_rsi: +4.1 ps (`scan_out[0]`); flat: +7.0 ps (the same path) | S28, S29, flat T17m |
-| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +5.1 ps at FF; marten_rsi: +6.2 ps at FF; flat: +5.4 ps at FF | S28, S29, flat T17m |
-| Partition utilisation | 52% (within 2 points) | 52.1% routed (cells 4,606.1, taps 65.3, SRAMs 5,617.9 of a 19,754.2 um2 core) | P11c, `make targets-routed` |
-| Die area (goals) | at most 20,500 um2 (rsi_port), 200,500 um2 (marten_rsi) | 20,435 um2, 200,283 um2 | S28, S29 |
-| Top channels | at most 12 um | 12.00 um | T17m, `make targets-routed` |
-| SLVT share of cells | at most 25% | 2.65% rsi_port, 0.87% marten_rsi, 2.50% flat | P11c, T17m |
-| Insertion delay | at most 600 ps | 548.0 ps flat at SS in func mode (515.4 ps in shift) | flat clock report, T17m with P11c |
-| Skew over all registers | at most 100 ps | 83.3 ps flat at SS in func mode (54.9 ps in shift, 80.8 ps at FF) | same |
-| Tap arrival spread, both corners | within 15 ps | 5.7 ps flat at SS, 5.5 ps at FF | same |
-| Hold buffers | under 10% of cell area | 6.89% rsi_port, 5.59% marten_rsi, 6.80% flat | P11c, T17m |
-| Power (estimate) | none | 19.43 mW a partition, 159.2 mW the top with its eight partitions (workload, TT) | S28, S29 |
-| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone: VDD 0.41%, VSS 0.45%. marten_rsi alone, each partition's 19.43 mW drawn at one row across its centre: VDD 1.42%, VSS 1.23%. Flat, both grids (SRAMs at the specification's 1.5 and 2.5 mW, 124.1 mW in all): VDD 0.60%, VSS 1.08% | S28, S29, `make flat-ir-routed` on T17m and P11c |
+| Setup at SS, 5% OCV, 34 ps uncertainty | slack at least 0 | rsi_port: +42.1 ps; marten_rsi: +6.4 ps (`scan_out[1]`); flat: +5.6 ps (the same path) | S49, S51, flat T18e |
+| Hold at SS and FF, 8 ps uncertainty | slack at least 0 | rsi_port: +6.2 ps at FF; marten_rsi: +4.3 ps at FF; flat: +4.3 ps at FF (the same shift hop in the top, `u_chain_ends` to `u_skid1`) | S49, S51, flat T18e |
+| Partition utilisation | 52% (within 2 points) | 52.1% routed (cells 4,571.3, taps 63.7, SRAMs 5,617.9 of a 19,686.0 um2 core) | P12, `make targets-routed` |
+| Die area (goals) | at most 20,500 um2 (rsi_port), 200,500 um2 (marten_rsi) | 20,365 um2, 199,663 um2 | S49, S51 |
+| Top channels | at most 12 um | 12.00 um | T18e, `make targets-routed` |
+| SLVT share of cells | at most 25% | 2.68% rsi_port, 0.79% marten_rsi, 2.52% flat | P12, T18e |
+| Insertion delay | at most 600 ps | 529.5 ps flat at SS in func mode (511.1 ps in shift) | flat clock report, T18e with P12 |
+| Skew over all registers | at most 100 ps | 69.0 ps flat at SS in func mode (48.7 ps in shift, 68.3 ps at FF) | same |
+| Tap arrival spread, both corners | within 15 ps | 5.5 ps flat at SS, 3.5 ps at FF | same |
+| Hold buffers | under 10% of cell area | 6.31% rsi_port, 5.53% marten_rsi, 6.25% flat | P12, T18e |
+| Power (estimate) | none | 19.34 mW a partition, 158.42 mW the top with its eight partitions (workload, TT) | S49, S51 |
+| Static IR drop | at most 3% per rail (1% partition, 2% top) | rsi_port alone: VDD 0.39%, VSS 0.42%. marten_rsi alone, each partition's power drawn at one row across its centre: VDD 1.42%, VSS 1.29%. Flat, both grids (SRAMs at the specification's 1.5 and 2.5 mW, 123.25 mW in all): VDD 0.50%, VSS 1.12% | S49, S51, `make flat-ir-routed` on T18e and P12 |
 
 ## Status
 
@@ -155,7 +177,10 @@ partition budgets, checked by `make handoff-check`), and release 1.0:
 `make -j2 signoff` whole in a clean clone (S32, S33) and `signoff run
 --release` at both levels (S34, S35); release 1.1: the ECO at both levels
 and `make -j2 signoff SIGNOFF_FLAGS=--release` whole in a clean clone
-(S47, S48) with every own check on the ECO'd design.
+(S47, S48) with every own check on the ECO'd design; on `main`, the two
+repairs of `rsi_port` with a failing-then-passing bench case each, both
+levels laid out again from synthesis (P12, T18e), SIGNOFF PASS at both
+levels (S49, S51) and every own check on those runs.
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Five changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -170,31 +195,43 @@ of two entries, so that `lane_ready` reaches only that stage and the skid
 buffers see a registered ready (S17's setup report: -49.7 ps from
 `lane0_ready` across the north band; `runs/top_route.rst`, T16). A later
 RTL change needs a reason from a report, a review or a failing test,
-recorded in `runs/`.
+recorded in `runs/`. After release 1.0 three more changes came in:
+release 1.1's error-queue change, and the two repairs of `rsi_parser` and
+`rsi_regs` ([runs/repairs.rst](runs/repairs.rst)), each from a bench case
+that failed on the old RTL.
 
 Outline for 52% utilisation: the partition's core width allows for the
 growth of its cell area from the floorplan to routing measured in R3
 (13.6%). P4 came out at 125.28 x 157.68 um of core (19,754.2 um2), die
 126.14 x 162.00 um, and 51.4% after routing (P6 51.5%, P11 52.1%). The
 top strip that follows with 12 um channels and bands is 8 x 126.14 + 9 x
-12 um = 1,117.15 um by 179.28 um, built and routed in run T10.
+12 um = 1,117.15 um by 179.28 um, built and routed in run T10. The core's
+width follows the synthesised cell area, so P12 came out at 124.85 x
+157.68 um of core (19,686.0 um2), die 125.71 x 162.00 um, 52.1% after
+routing, and the strip at 8 x 125.71 + 9 x 12 um = 1,113.70 um (T18).
 
 Open:
 
-- Thin margins that pass (`runs/closure.rst`, "Thin margins"): setup
-  +4.1 ps at SS on `scan_out[0]`, launched on the falling edge from
-  `u_port7`'s last lockup latch; hold +5.1 ps at FF from `rst_n` inside the
-  partition; flat hold +5.4 ps at FF on a shift hop inside each partition.
-  Each cure rebuilds at least one level, so they stand as they are.
+- `main` has not been built in a clean clone yet, and no release run
+  (`SIGNOFF_FLAGS=--release`) was made of it: S49 and S51 ran in the
+  working build, where T18's final stage ran three times (see
+  [runs/repairs.rst](runs/repairs.rst)).
+- Thin margins that pass: setup +6.4 ps at SS on `scan_out[1]` (flat
+  +5.6 ps), launched on the falling edge from `u_port7`'s last lockup
+  latch, and top hold +4.3 ps at FF on the shift hop from
+  `u_chain_ends/centre_request_fields[6]` into `u_merger/u_skid1`, both
+  held by the top's threshold-voltage swap list (`flow/marten_rsi/eco_vt.tcl`),
+  which names the instances of T18's route and stops the final stage on any
+  other. Each cure rebuilds at least one level, so they stand as they are.
+- `inject_race` holds each attempt to one of the two legal orders but
+  cannot hold the window of the interface manual ("Counter operations")
+  to the cycle, since the bench cannot place a host request at a chosen
+  partition cycle.
 - Release 1.1's ECO lists its touched nets in an order that follows the
   database's object handles, so `eco.txt`, `touched.txt` and `wires.txt`
-  came out in another order in the release clone than in the working build
-  (the same 20 nets and wires sorted; the final netlist and the three
-  Liberty views the same files). Nothing reads that order, but the files
-  do not repeat byte for byte.
-- `make signoff` runs its parts one after another where they depend on
-  each other; release 1.0's partition route (81 min) and the top's
-  sign-off run (49 min, drc most of it) are most of its 4 h 41 min.
+  do not repeat byte for byte (the same lines sorted; results the same
+  files). The ECO flow is no longer built, and this stays as it was at
+  `4792971`.
 - The known weaknesses below: the cycle of a frame's destination-table
   read, which the top's bench cannot pin, one `pclk` start phase for all
   sign-off runs, the untested wrap of the 32-bit counts, the `scan_en`
@@ -257,9 +294,8 @@ It regenerates the bench cases and compares them with `tests/cases/`, runs
 `signoff` on the bench of both levels and on the coverage and mutants of
 the top, runs the four-state reset check in Icarus, takes `rsi_port`
 through global placement with the floorplan and constraint checks, runs
-`signoff --early` on both levels, builds release 1.1's patched copy and
-runs `signoff` on its bench at both levels, and shifts a pattern through
-the placed partition's four scan chains. Other targets:
+`signoff --early` on both levels, and shifts a pattern through the placed
+partition's four scan chains. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -282,13 +318,8 @@ the placed partition's four scan chains. Other targets:
 | `make handoff-manifest`, `make handoff-pins`, `make handoff-budgets` | rewrite the committed hand-off files (`HANDOFF_RUN` names the run in the manifest) |
 | `make images` | the layout pictures in `runs/` from the final databases |
 | `make unit-cells` | the top's own synthesised cells by unit (the flow's synthesis, kept hierarchical) |
-| `make signoff-scripts-eco` | the own checks on release 1.1, each in folders of its own beside release 1.0's: scan shift of every chain with the chains compared cell by cell with release 1.0's, the target checks, flat timing and flat IR on the ECO sign-off runs, the four-state check on the changed copy of the RTL, and the hand-off set in `build/handoff_eco/`, checked against `handoff/release-1.1/manifest.csv` and release 1.0's pin order and budgets (`runs/eco_checks.rst`) |
-| `make eco-source` | the copy of the RTL, model, cases, bench and manual in `build/eco/source/` with release 1.1's change (`eco/error_queue.patch`) applied, and its design descriptions |
-| `make eco-function` | release 1.1's function checks on that copy: bench, coverage and mutants at the top, the partition's bench, and the change's own 37 mutants (`make eco-mutants`) |
-| `make eco-port`, `make eco-top` | release 1.1's ECO: the changed cone found from the two syntheses, placed and routed on release 1.0's final partition, its final database, GDS and views; then the top's GDS and views with the ECO'd partition (`runs/eco.rst`) |
 | `make views-repeat` | every Liberty view of both levels written twice more and compared byte for byte with the built ones |
-| `make -j2 signoff` | release 1.1: both levels of release 1.0 from the committed files to GDS and views, the ECO at both levels, `signoff run --record` on the two ECO configurations (the partition's beside the top's flow), and `make signoff-scripts-eco` (scan chains and the four-state check beside the runs, the rest after them); fails unless both give SIGNOFF PASS and every own check passes. `SIGNOFF_FLAGS=--release` runs both configurations with the release bars instead |
-| `make -j2 signoff-1.0` | the same for release 1.0's own databases and configurations, with `make signoff-scripts` (scan shift, target checks, flat timing, flat IR, four-state and hand-off checks) |
+| `make -j2 signoff` | both levels from the committed files to GDS and views, `signoff run --record` on each (the partition's beside the top's flow), and the own checks (scan shift of every chain and the four-state check beside the top's run; target checks, flat timing, flat IR and the hand-off checks after it); fails unless both give SIGNOFF PASS and every own check passes. `SIGNOFF_FLAGS=--release` runs both levels with the release bars instead |
 
 `build/` holds every generated file and can be deleted; `make` rebuilds it
 from the committed files.
