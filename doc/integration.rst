@@ -4,9 +4,9 @@ Marten-RSI integration notes
 Marten-RSI is delivered as one hardened block, ``marten_rsi``, a strip
 that contains eight placements of the hardened partition ``rsi_port``. It
 sits between the MAC/PCS row on its south edge and the host queue engine
-on its north edge. Every figure below names the run it comes from: T17m is
-the top's final database, P11c the partition's, S29 the top's latest whole
-``signoff`` run and S28 the partition's, both SIGNOFF PASS. Figures that rest on the fakeram
+on its north edge. Every figure below names the run it comes from: T18e is
+the top's final database, P12 the partition's, S51 the top's latest whole
+``signoff`` run and S49 the partition's, both SIGNOFF PASS. Figures that rest on the fakeram
 SRAM models are marked as estimates. The ports and registers are specified
 in the interface manual, and the floorplan, clocking and budgets are
 derived in the design manual.
@@ -19,13 +19,13 @@ Outline
    :widths: 30 70
 
    * - Item
-     - As built (T17m)
+     - As built (T18e)
    * - Die
-     - 1,117.152 x 179.28 um, origin at the south-west corner
+     - 1,113.696 x 179.28 um, origin at the south-west corner
    * - Core
-     - 0.432 to 1,116.720 um by 2.160 to 177.120 um
+     - 0.432 to 1,113.264 um by 2.160 to 177.120 um
    * - Partitions ``u_port0`` to ``u_port7``
-     - 126.144 x 162.00 um each, all R0, at x = 12.000 + 138.144 *k* um
+     - 125.712 x 162.00 um each, all R0, at x = 12.000 + 137.712 *k* um
        and y = 4.32 um, west to east
    * - Channels and ends
      - 12.00 um between neighbours and at each end
@@ -37,7 +37,10 @@ Outline
        on M8 and M9
 
 The first outline, 1,006.56 x 172.06 um, was replaced once the
-partition's area was measured (design manual, "Partition outline").
+partition's area was measured (design manual, "Partition outline"). The
+partition's width follows its synthesised cell area, so a new layout of
+the partition moves the strip's width and every pin east of ``u_port0``'s
+west edge.
 
 Clocks and resets
 -----------------
@@ -77,7 +80,7 @@ the outcome for a transfer in flight is given in the interface manual.
 
 The clock tree inside the block is built and balanced against the
 ``clk`` pin, and the chip's tree only has to deliver ``clk`` to that pin.
-Measured flat on T17m with P11c's parasitics, at the slow corner unless
+Measured flat on T18e with P12's parasitics, at the slow corner unless
 FF is named:
 
 .. list-table::
@@ -88,13 +91,13 @@ FF is named:
      - Measured
    * - Insertion delay, ``clk`` pin to registers
      - 600 ps
-     - 548.0 ps in ``func``, 515.4 ps in ``shift``
+     - 529.5 ps in ``func``, 511.1 ps in ``shift``
    * - Skew over all registers
      - 100 ps
-     - 83.3 ps in ``func`` (80.8 ps at FF), 54.9 ps in ``shift``
+     - 69.0 ps in ``func`` (68.3 ps at FF), 48.7 ps in ``shift``
    * - Spread of the eight partition taps
      - 15 ps
-     - 5.7 ps, 5.5 ps at FF
+     - 5.5 ps, 3.5 ps at FF
 
 Pins
 ----
@@ -102,7 +105,7 @@ Pins
 Signal pins are 0.024 x 0.048 um shapes on the die edge, on M5 along the
 north and south edges and on M4 along the west and east edges. The exact
 position of every pin is listed in the pin-order table of the hand-off
-set. The groups and their order, from T17m:
+set. The groups and their order, from T18e:
 
 .. list-table::
    :header-rows: 1
@@ -113,19 +116,19 @@ set. The groups and their order, from T17m:
      - Pins, west to east or south to north
    * - North
      - Host queue engine, clock unit
-     - APB group at a 0.576 um pitch from x = 429.7 um: ``pclk``,
+     - APB group at a 0.576 um pitch from x = 428.0 um: ``pclk``,
        ``presetn``, ``apb_*`` by name and bit, ``scan_apb_in``,
-       ``scan_apb_out``. Lane 0 from x = 481.0 to 555.3 um:
+       ``scan_apb_out``. Lane 0 from x = 479.2 to 553.5 um:
        ``lane0_valid``, ``lane0_ready``, ``lane0_data[0]`` to ``[127]``.
-       ``rst_n``, ``clk`` and ``scan_en`` at x = 557.6, 558.6 and
-       559.6 um. Lane 1 from x = 561.9 to 636.2 um in the same order as
+       ``rst_n``, ``clk`` and ``scan_en`` at x = 555.9, 556.9 and
+       557.9 um. Lane 1 from x = 560.1 to 634.4 um in the same order as
        lane 0.
    * - South
      - MAC/PCS row
      - ``mac<k>_valid``, ``_sop``, ``_eop``, ``_bytes[0]`` to ``[4]``,
        ``_error``, ``_data[0]`` to ``[127]``, each directly below the
-       matching pin of partition *k*. Port 0 spans x = 30.5 to 119.7 um,
-       and port *k* lies 138.144 *k* um further east.
+       matching pin of partition *k*. Port 0 spans x = 30.5 to 119.2 um,
+       and port *k* lies 137.712 *k* um further east.
    * - West
      - NIC time counter
      - ``time_in[0]`` to ``[63]`` from y = 107.7 to 120.3 um, then
@@ -235,7 +238,7 @@ spacing), one column under each column of bumps, and each strap joins the
 M8 grid below it with V8 arrays at every crossing. M8 carries horizontal
 straps 0.62 um wide at a 2.4 um pitch over the whole strip, with via
 stacks down to each partition's M5 straps and to the top's own rows. The
-pins of T17m (``flow/marten_rsi/pdn.tcl`` and
+pins of T18e (``flow/marten_rsi/pdn.tcl`` and
 ``flow/marten_rsi/bump_straps.tcl``):
 
 .. list-table::
@@ -250,9 +253,9 @@ pins of T17m (``flow/marten_rsi/pdn.tcl`` and
        straps each, 110 pins
      - 66 pads, at the column centres and y = 39.64, 89.64 and 139.64 um
    * - VSS
-     - 23 columns, centred at x = 12.932 + 50 *k* um (*k* = 0 to 22), five
-       straps each except the easternmost (three straps), 113 pins
-     - 92 pads, at the column centres and y = 14.64, 64.64, 114.64 and
+     - 22 columns, centred at x = 12.932 + 50 *k* um (*k* = 0 to 21), five
+       straps each, 110 pins
+     - 88 pads, at the column centres and y = 14.64, 64.64, 114.64 and
        164.64 um
 
 The bumps are assumed to have 16 um pads, each rail on its own 50 um grid,
@@ -260,9 +263,10 @@ with the VDD grid offset from the VSS grid by 25 um in both directions and
 its rows through the die's centre. A pad covers 14 um of its column's five
 straps. The chip's bump plan must put a bump of the right rail on every
 one of these columns at the heights given, or the static drop figures
-below do not hold. The easternmost VSS column lies 4.2 um from the east
-edge, so its pad would reach 3.8 um past the die. Its two eastern straps
-are left out because they would pass the end of the M8 straps.
+below do not hold. The VSS grid's next column, at x = 1,112.932 um, would
+lie 0.76 um from the east edge, beyond the end of the M8 straps, so the
+grid has none there: the easternmost 50.8 um of the strip is fed on VSS
+from the column at x = 1,062.932 um.
 
 The static IR limit of 3% per rail is shared as 1% in the partition and
 2% in the top. All figures are estimates, because their SRAM power comes
@@ -274,19 +278,19 @@ from the fakeram models or from the specification's assumed figures.
    * - Analysis
      - VDD
      - VSS
-   * - ``rsi_port`` alone (S28)
-     - 0.41%
-     - 0.45%
-   * - ``marten_rsi`` alone, each partition's 19.44 mW drawn at one row
-       across its centre (S29)
+   * - ``rsi_port`` alone (S49)
+     - 0.39%
+     - 0.42%
+   * - ``marten_rsi`` alone, each partition's 19.34 mW drawn at one row
+       across its centre (S51)
      - 1.42%
-     - 1.23%
+     - 1.29%
    * - Both grids flat, from the bumps, with the SRAMs at the
-       specification's 1.5 and 2.5 mW, 124.1 mW in all (T17m and P11c)
-     - 0.60%
-     - 1.08%
+       specification's 1.5 and 2.5 mW, 123.25 mW in all (T18e and P12)
+     - 0.50%
+     - 1.12%
 
-The power of the workload run is 159.3 mW (S29, estimate).
+The power of the workload run is 158.4 mW (S51, estimate).
 
 Scan and test modes
 -------------------
@@ -314,11 +318,11 @@ pins in both modes. Capture is timed only as the ``func`` mode, and no
 other test mode is constrained.
 
 The four core chains each pass all eight partitions from west to east.
-Inside a partition each chain holds 1,251 flops (P11c), in bands from
+Inside a partition the chains hold 1,252, 1,252, 1,252 and 1,250 flops (P12), in bands from
 south to north, walked by clock leaf. The top's own ``clk`` flops join
 the chains in seven stretches, one between each pair of neighbouring
 partitions, and each stretch takes the flops that lie between the two
-partitions' centres at global placement. In T17m no stretch comes before
+partitions' centres at global placement. In T18e no stretch comes before
 ``u_port0`` or after ``u_port7``, so ``scan_in[k]`` enters ``u_port0``
 and ``scan_out[k]`` leaves ``u_port7``. The ``pclk`` flops form a chain of
 their own from west to east along the north band.
@@ -333,27 +337,27 @@ their own from west to east along the north band.
      - Lockup latches
      - Output
    * - ``scan_in[0]`` to ``scan_out[0]``
-     - 8 x 1,251
-     - 694
-     - 10,702
+     - 8 x 1,252
+     - 695
+     - 10,711
      - 15
-     - true
+     - inverted
    * - ``scan_in[1]`` to ``scan_out[1]``
-     - 8 x 1,251
-     - 694
-     - 10,702
-     - 15
-     - true
-   * - ``scan_in[2]`` to ``scan_out[2]``
-     - 8 x 1,251
+     - 8 x 1,252
      - 693
-     - 10,701
+     - 10,709
+     - 15
+     - inverted
+   * - ``scan_in[2]`` to ``scan_out[2]``
+     - 8 x 1,252
+     - 693
+     - 10,709
      - 15
      - inverted
    * - ``scan_in[3]`` to ``scan_out[3]``
-     - 8 x 1,251
+     - 8 x 1,250
      - 690
-     - 10,698
+     - 10,690
      - 15
      - true
    * - ``scan_apb_in`` to ``scan_apb_out``
@@ -364,18 +368,18 @@ their own from west to east along the north band.
      - inverted
 
 The lengths and polarities are those that ``make scan-shift`` measured on
-the netlists of T17m and P11c while it shifted a pattern through every
+the netlists of T18e and P12 while it shifted a pattern through every
 chain (all five pass). The chain contents follow from the stitching
 scripts (``flow/rsi_port/scan_stitch.tcl`` and ``scan_order.tcl``,
 ``flow/marten_rsi/scan_stitch.tcl``) and change with every layout run.
-Loading the longest chain takes 10,702 shift cycles, 107.0 us at 100 MHz.
+Loading the longest chain takes 10,711 shift cycles, 107.1 us at 100 MHz.
 
 Each chain leaves every partition and every top stretch through a lockup
 latch (a ``DLL`` cell) on the clock of the stretch's last flop,
 transparent while that clock is low. The next flop therefore sees the
 data change after the falling edge, which gives half a shift cycle of hold
 margin against the skew between neighbours. Flat timing in ``shift`` mode
-(T17m with P11c): setup +956.1 ps and hold +37.4 ps at SS, hold +6.0 ps at
+(T18e with P12): setup +920.2 ps and hold +38.8 ps at SS, hold +12.9 ps at
 FF.
 
 The SRAMs are not in the chains and have neither a bypass nor a built-in
@@ -409,20 +413,20 @@ them, and every figure that rests on them is an estimate.
    * - Clock-pin hold
      - The partition clocks its SRAMs ahead of its registers, so that the
        50 ps input hold (55 ps derated) is met by the clock: SRAM clock
-       pins at 260.6 to 277.8 ps against a register mean of 365.9 ps at SS
-       (P11c, clock tree stage)
+       pins at 260.8 to 280.3 ps against a register mean of 361.4 ps at SS
+       (P12, clock tree stage)
      - A real SRAM with a larger hold, or with a shorter clock to output
        into the read registers, can fail hold, and the early branch then
        has to be set again
    * - Power
      - A fixed energy per clock edge and a fixed leakage. Each SRAM
-       counts 2.53 mW of model power in the partition's 19.44 mW (S28),
+       counts 2.53 mW of model power in the partition's 19.34 mW (S49),
        and ``signoff`` adds 0.1 mW to each way, so that every macro counts
        at least the specification's 1.5 mW (bank) or 2.5 mW (way)
      - Every power and IR drop figure is an estimate
    * - Layout
      - No GDS. The SRAM cells are empty in the block's GDS, which is how
-       DRC and LVS read them (S28, S29)
+       DRC and LVS read them (S49, S51)
      - The chip's SRAM layout must be merged in, and DRC and LVS run
        again with it
 
@@ -468,19 +472,23 @@ instance's SPEF.
 Known limitations
 -----------------
 
-- Setup margin is thin at ``scan_out[0]``: +4.1 ps at SS in S29 (+7.0 ps
+- Setup margin is thin at ``scan_out[1]``: +6.4 ps at SS in S51 (+5.6 ps
   flat), because its output budget counts from the top's mean register
   arrival while the path is launched inside ``u_port7``.
+- Hold margin is thin on a shift hop among the top's own flops: +4.3 ps
+  at FF in S51 and flat, from ``u_chain_ends/centre_request_fields[6]``
+  to the scan input of ``u_merger/u_skid1/head_data[121]``.
 - The views were written with ``scan_en`` left free, as the flow times
   it, and not in either sign-off mode. The top's Liberty views therefore
-  carry setup and hold arcs on ``scan_en`` (at SS, 554 to 568 ps of setup
-  and 344 to 365 ps of hold against ``clk``), and the slow view's own
-  report shows -14.2 ps on ``scan_en`` into ``u_port7``. Neither sign-off
+  carry setup and hold arcs on ``scan_en`` (at SS, 497 to 522 ps of setup
+  and 313 to 332 ps of hold against ``clk``), and the slow view's own
+  report has its worst setup, +24.9 ps, on ``scan_en`` into the bridge's
+  ``held_target[1]``. Neither sign-off
   mode times these paths, because ``scan_en`` is a constant in ``func``
   and the cycle is 10 ns in ``shift``. Chip timing should hold
   ``scan_en`` constant in functional mode.
 - DRC passes with no violation beyond the kit's stock classes, and
-  271,198 stock markers remain in the 404 windows that the deck ran on (S29).
+  269,817 stock markers in 18 rules remain in the 404 windows that the deck ran on (S51).
 - The SRAMs are untested by scan (see "Scan and test modes").
 
 Estimates

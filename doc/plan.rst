@@ -96,10 +96,10 @@ module (``SYNTH_HIERARCHICAL``, no minimum size). ``make unit-cells``
 (``scripts/unit_cells.mk``) repeats that synthesis with the flow's own
 script and settings in a work folder of its own, and its report is
 identical. The units sum to 17,988 cells, the figure that ``signoff``
-counts over the whole synthesised netlist (``synth_cells`` in S24), so the
+counts over the whole synthesised netlist (``synth_cells`` in S51), so the
 table accounts for every cell of that count.
 Area is the cells' area at synthesis, before placement adds buffers, the
-clock tree and hold buffers (2,898.7 um\ :sup:`2` of cells in S24).
+clock tree and hold buffers (2,904.6 um\ :sup:`2` of cells in S51).
 
 .. list-table::
    :header-rows: 1
@@ -492,7 +492,7 @@ rounded to 112.32 um (2,080 sites of 0.054 um), which gives 52.0%.
    * - Top die
      - 1,006.56 x 172.06 um
      - 1,061.86 x 179.28 um on R3; 1,117.15 x 179.28 um on P4, built from
-       run T10 on and in T17m
+       run T10 on to T17m; 1,113.70 x 179.28 um on P12 (T18)
 
 The outline was corrected from the measured areas of the routed run R3:
 the core width now allows for the 13.6% growth of the cell area from the
@@ -554,9 +554,11 @@ The top places the eight partitions in one row with 12 um channels and
 12 um at each end, a band of about 12 um along the north edge and one of
 about 4 um along the south edge. The first outline, from the estimated
 partition of 112.32 x 156.06 um, was 1,006.56 x 172.06 um. As built from
-the measured partition of 126.144 x 162.00 um (run T17m on P11c), the
-partition pitch is 138.144 um, and the die is 12 + 8 x 126.144 + 7 x 12 +
-12 = 1,117.152 um wide. Its height is 4 + 162.00 + 12 = 178 um rounded up
+the measured partition of 125.712 x 162.00 um (run T18e on P12), the
+partition pitch is 137.712 um, and the die is 12 + 8 x 125.712 + 7 x 12 +
+12 = 1,113.696 um wide. The partition's width follows its cell area after
+synthesis ("Partition outline"), so the strip's width moves with each new
+layout of the partition (1,117.152 um on P11c). Its height is 4 + 162.00 + 12 = 178 um rounded up
 to whole 2.16 um steps, 179.28 um, so the partitions stand from y = 4.32
 to 166.32 um and the north band is 12.96 um high. The ratio is 6.2:1.
 The MAC pins of port *k* stand on the south edge directly below
@@ -569,18 +571,20 @@ and 4 the buses of the three partitions beyond pass (384 wires). At the
 M6 pitch of 0.064 um they take about 25 um of height, or about 49 um at
 half the tracks, within the counter-bank row and the upper middle band.
 
-The top's own cells go in the bands, channels and ends, 31,823
-um\ :sup:`2` of the core in T17m. Its 17,988 cells took 2,124 um\ :sup:`2`
-at synthesis and 2,898.7 um\ :sup:`2` placed and routed with the tree and
-buffers (S24), 9.1% of that area. The plan put the skid buffers, lane
+The top's own cells go in the bands, channels and ends, 31,778
+um\ :sup:`2` of the core in T18e. Its 17,988 cells took 2,124 um\ :sup:`2`
+at synthesis and 2,904.6 um\ :sup:`2` placed and routed with the tree and
+buffers (S51), 9.1% of that area. The plan put the skid buffers, lane
 registers and bridge at the centre of the north band and in the two
-channels beside it. The floorplan gives them no region, and in T17m the
+channels beside it. The floorplan gives them no region, and in T18e the
 placer spread them along the band instead: each skid buffer stands in the
-band above its own partition, most of lane 0 above partitions 2 and 3
-(x = 350 to 450 um), most of lane 1 above partitions 4 and 5 (x = 650 to
-800 um), and the bridge and top registers between x = 450 and 500 um. The
-centre of the band, between x = 500 and 600 um, holds few cells besides
-the clock root. The repeaters of the descriptor buses and the chain stand
+band above its own partition or the channel beside it, most of lane 0
+between x = 255 and 421 um (above partitions 1 to 3), most of lane 1
+between x = 689 and 844 um (above partition 5), the bridge between
+x = 284 and 475 um (half of it east of 456 um) and the top registers
+between 449 and 464 um (10th to 90th percentile of the cells' x). The centre of the band, between x = 500 and
+600 um, holds 101 cells, most of them buffers at the top level of the
+hierarchy beside the north pins. The repeaters of the descriptor buses and the chain stand
 in the channels they cross.
 
 Routing layers

@@ -1192,9 +1192,9 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
    * - T18e
      - marten_rsi
      - T18's final stage again with its own list of 24 threshold-voltage swaps (``flow/marten_rsi/eco_vt.tcl``)
-     - see S50
+     - see S51
      - 0
-     - see S50
+     - see S51
      - 0
      - 0 (router)
      - 2,904.6
@@ -1208,4 +1208,24 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - not applicable
      - drc pass
      - 4,571.3
+     - :doc:`repairs`
+   * - S50
+     - marten_rsi
+     - ``make -j2 signoff`` on T18e with S49: ``signoff run signoff/marten_rsi.toml -j 12 --record``: SIGNOFF FAIL, 28 passed, ``ir`` ERROR (a VSS feed point of ``power.sources``, written from T17m, on no VSS wire of the narrower strip)
+     - +6.4
+     - 0
+     - +4.3 (FF)
+     - not applicable
+     - drc pass
+     - 2,904.6
+     - :doc:`repairs`
+   * - S51
+     - marten_rsi
+     - S50 again with ``power.sources`` written by ``make bump-sources`` from T18e (``-j 10 --record``): SIGNOFF PASS, 29 passed; 158.42 mW, IR 1.42% VDD, 1.29% VSS; the own checks of ``make signoff-scripts-late`` and ``make handoff-check`` on S49 and S51 pass
+     - +6.4
+     - 0
+     - +4.3 (FF)
+     - not applicable
+     - drc pass
+     - 2,904.6
      - :doc:`repairs`

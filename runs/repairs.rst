@@ -192,8 +192,69 @@ S50 (``marten_rsi``, ``-j 12 --record``) passed every check but one:
            error drop/VSS: power.sources: ['M9', 1106.932, 7.64] lies on no wire of VSS
 
 P12's die is 0.43 um narrower than release 1.0's partition, so the top's
-strip is 3.5 um narrower, and the last VSS bump column at the east edge
-keeps fewer straps under its pad. The feed points in the configuration
+strip is 3.5 um narrower, and the VSS grid's easternmost column (three
+straps at x = 1,106.9 to 1,112.9 um in T17m) now lies beyond the end of
+the M8 straps and is not built. The feed points in the configuration
 were written by ``make bump-sources`` from T17m's database. They were
 written again from T18e's (990 VDD points as before, 1,320 VSS points in
 place of 1,356, none added), and the top's run was repeated as S51.
+
+S51 (``signoff run signoff/marten_rsi.toml -j 10 --record --out
+build/signoff-s51``, 08:11 to 08:38, drc 26 min) is the top's run of
+record:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 433 s
+           drop/VDD 1.4184 % (at most 2), 9.93 mV at u_port1 (212.736, 85.32)
+           drop/VSS 1.2924 % (at most 2), 9.05 mV at u_port7 (1038.82, 85.317)
+   PASS  drc          3 of 3 items passed, 1589 s
+   figures: ... cell_area_um2=2904.6 wire_length_um=3.6224e+05 power_mw=158.42
+            setup_slack_ns=0.006401 hold_slack_ns=0.004333 ...
+   SIGNOFF PASS marten_rsi: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The worst setup is ``scan_out[1]`` at SS (+6.4 ps), the worst hold the
+shift hop from ``u_chain_ends/centre_request_fields[6]`` into
+``u_merger/u_skid1/head_data[121]`` at FF (+4.3 ps); the worst setup
+between registers is +28.8 ps, from ``u_skid7`` into lane 1.
+
+Own checks
+----------
+
+On the same databases, with S49 and S51 as the sign-off runs (the make
+chain's scan shift and four-state check ran beside S50 on the same
+layouts; the rest ran again on S51):
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: rsi_port, 4 chains (1,252, 1,252, 1,252, 1,250 flops)
+   SCAN SHIFT PASS: marten_rsi, 5 chains (10,711, 10,709, 10,709, 10,690 and 125 flops)
+   XCHECK PASS
+   check_targets: PASS   utilisation 52.1% (10,252.9 of 19,686.0 um2), channels 12.000 um,
+                         SLVT 2.68% / 0.79% / 2.52% flat, hold buffers 6.31% / 5.53% / 6.25% flat
+   clock_report slow func: insertion 529.5 ps, skew 69.0 ps, tap spread 5.5 ps: PASS
+   clock_report slow shift: insertion 511.1 ps, skew 48.7 ps: PASS
+   clock_report fast func: insertion 376.0 ps, skew 68.3 ps, tap spread 3.5 ps: PASS
+   flat_timing slow func: setup +5.6 ps (scan_out[1]), hold +11.5 ps: PASS
+   flat_timing fast func: setup +91.2 ps, hold +4.3 ps: PASS
+   flat_timing slow shift: setup +920.2 ps, hold +38.8 ps: PASS
+   flat_timing fast shift: hold +12.9 ps: PASS
+   flat ir: VDD 0.500 %, VSS 1.121 % at 123.254 mW: PASS
+   handoff budgets check: PASS
+   handoff pins check: PASS   (handoff/*_pins.csv written again from T18e and P12)
+   handoff manifest check: PASS   (handoff/manifest.csv, 88 files, written again from S49, S51)
+
+The pin files and the manifest were written again because the layouts
+changed: the first ``make handoff-check`` on these layouts failed both,
+as it should, on every pin east of ``u_port0``'s west edge and on every
+file of the set.
+
+What was not done
+-----------------
+
+- Both levels were built in the working build, where T18's final stage
+  ran three times (first on the old swap list); a clean clone with an
+  empty build has not yet rebuilt them, and no run with the release bars
+  (``--release``) was made.
+- ``inject_race`` does not pin the window of the interface manual
+  ("Counter operations") to the cycle (see "Tests").

@@ -26,7 +26,7 @@ layouts. The two levels were built in the working build, not in a clean
 clone, and no release run (`--release`) was made of them. The record is
 [runs/repairs.rst](runs/repairs.rst). Release 1.1's ECO flow
 (`flow/eco/`, `eco/error_queue.patch`, `signoff/*_eco.toml`,
-`designs/*_eco.json` and `scripts/checks_eco.mk`) stays in the tree but is
+`scripts/checks_eco.mk` and `scripts/eco_*`) stays in the tree but is
 no longer part of the build or CI; it runs at commit `4792971`.
 
 | | Release 1.1 (S47, S48) | `main` (S49, S51) |
@@ -69,8 +69,8 @@ record).
 a frame that ends with `mac_error` takes its descriptor's queue from
 `CONTROL.MISS_QUEUE`, hit or miss, so that no damaged frame reaches a
 time-sensitive queue (interface manual, "Frame outcomes"). It is made as
-an ECO on release 1.0's routed partition, which `make` still builds and
-signs off (`make -j2 signoff-1.0`): the RTL, model, bench and manual
+an ECO on release 1.0's routed partition, which that commit's `make`
+still builds and signs off (`make -j2 signoff-1.0` there): the RTL, model, bench and manual
 change as the patch `eco/error_queue.patch` on a copy in `build/`, and
 `flow/eco/` finds the changed cone from the two syntheses, places it in
 free sites beside its pins in release 1.0's database, routes only the
@@ -324,30 +324,35 @@ partition's four scan chains. Other targets:
 `build/` holds every generated file and can be deleted; `make` rebuilds it
 from the committed files.
 
-To rebuild release 1.0 and sign it off as in runs S32 to S35 (about five
-hours on 15 cores; the flow runs at eight threads a level, which keeps the
-layouts the same as the recorded ones):
+To rebuild `main` and sign it off as in runs S49 and S51:
+
+    git clone <repository> marten-rsi && cd marten-rsi
+    make -j2 signoff
+
+`make signoff` fails unless both levels give SIGNOFF PASS and every own
+check passes; the hand-off set is then in `build/handoff/`, equal to
+`handoff/manifest.csv`. `SIGNOFF_FLAGS=--release` applies the release
+bars, whose record check compares the figures with `runs/signoff.csv`.
+
+Releases are named by their commits. To rebuild release 1.0 and sign it
+off as in runs S32 to S35 (about five hours on 15 cores; the flow runs at
+eight threads a level, which keeps the layouts the same as the recorded
+ones):
 
     git clone <repository> marten-rsi && cd marten-rsi && git checkout 6e207b9
     make -j2 signoff
     signoff run signoff/rsi_port.toml -j 6 --release --out build/release/rsi_port
     signoff run signoff/marten_rsi.toml -j 8 --release --out build/release/marten_rsi
 
-`make signoff` fails unless both levels give SIGNOFF PASS and every own
-check passes; the hand-off set is then in `build/handoff/`, equal to
-`handoff/manifest.csv`.
+and release 1.1 as in runs S47 and S48 (release 1.0's stages first, since
+they are the ECO's start; 4 h 41 min):
 
-Release 1.1 is built and signed off from its tag (release 1.0's stages
-first, since they are the ECO's start):
-
-    git clone <repository> marten-rsi && cd marten-rsi && git checkout release-1.1
+    git clone <repository> marten-rsi && cd marten-rsi && git checkout 4792971
     make -j2 signoff SIGNOFF_FLAGS=--release
 
 which fails unless both ECO levels give SIGNOFF PASS with the release bars
-(their record checks compare the figures with `runs/signoff.csv`) and every
-own check passes; the hand-off set is then in `build/handoff_eco/`, equal
-to `handoff/release-1.1/manifest.csv`. Later commits of main build the
-same way.
+and every own check passes; the hand-off set is then in
+`build/handoff_eco/`, equal to `handoff/release-1.1/manifest.csv`.
 
 ## Layout of the repository
 
@@ -361,4 +366,5 @@ same way.
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | `signoff` configurations and design descriptions |
 | `handoff/` | the committed part of the hand-off set: manifest, pin order, partition budgets, flat timing tables, the eight placements and the H-tree note; release 1.1's manifest, flat tables and placements in `handoff/release-1.1/` |
+| `eco/`, `flow/eco/`, `scripts/checks_eco.mk`, `scripts/eco_*`, `signoff/*_eco.toml` | release 1.1's ECO (its patch, flow, source and function steps, own checks and sign-off configurations), kept as released; no make target or CI step of `main` uses them, and they run at commit `4792971` |
 | `runs/` | run table, run records and layout pictures |
