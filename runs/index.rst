@@ -1229,3 +1229,23 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 2,904.6
      - :doc:`repairs`
+   * - S52
+     - rsi_port
+     - ``make -j2 signoff`` in a clean clone of ``01e647e`` under an empty environment: the partition rebuilt (final netlist equal to P12's), ``signoff run signoff/rsi_port.toml -j 6 --record``: SIGNOFF PASS, 28 passed, lock 2 of 2; figures equal to S49's
+     - +42.1
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 4,571.3
+     - :doc:`repairs`
+   * - S53
+     - marten_rsi
+     - the same make: the top rebuilt (final netlist equal to T18e's), ``signoff run signoff/marten_rsi.toml -j 12 --record``: SIGNOFF PASS, 29 passed, lock 2 of 2; figures equal to S51's; every own check passed; make 2 h 39 min, exit 0
+     - +6.4
+     - 0
+     - +4.3 (FF)
+     - not applicable
+     - drc pass
+     - 2,904.6
+     - :doc:`repairs`

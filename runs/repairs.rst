@@ -249,12 +249,36 @@ changed: the first ``make handoff-check`` on these layouts failed both,
 as it should, on every pin east of ``u_port0``'s west edge and on every
 file of the set.
 
+Clean clone (S52, S53)
+----------------------
+
+A clean clone of ``01e647e`` inside the project's folder, with an empty
+build folder under ``/var/cache``, under an empty environment (``env -i``
+with ``PATH`` and an empty ``HOME``):
+
+.. code-block:: text
+
+   make -j2 signoff          16:04 to 18:43 (2 h 39 min), exit 0
+   partition   synthesis 16:05, views 17:00; S52 signoff run signoff/rsi_port.toml -j 6 --record 17:01 to 17:20
+   top         synthesis 16:12, tree 17:11, detailed route 17:45, views 17:53
+               (eco_vt: 24 cells swapped to another threshold voltage)
+   S53         signoff run signoff/marten_rsi.toml -j 12 --record 17:54 to 18:20 (drc 1590 s)
+   own checks  scan shift and four-state check beside S53; targets, flat timing, flat IR,
+               hand-off checks 18:20 to 18:43
+
+   S52: PASS lock 2 of 2; SIGNOFF PASS rsi_port: 28 passed
+   S53: PASS lock 2 of 2; SIGNOFF PASS marten_rsi: 29 passed
+   SCAN SHIFT PASS (both levels), XCHECK PASS, check_targets PASS, clock reports and
+   flat timing PASS (setup +5.6 ps SS, hold +4.3 ps FF), flat ir PASS at 123.254 mW,
+   handoff budgets, pins and manifest checks PASS
+
+Both final netlists are byte for byte those of P12 and T18e, S52's and
+S53's figures equal S49's and S51's, and their ``--record`` left
+``runs/signoff.csv`` unchanged.
+
 What was not done
 -----------------
 
-- Both levels were built in the working build, where T18's final stage
-  ran three times (first on the old swap list); a clean clone with an
-  empty build has not yet rebuilt them, and no run with the release bars
-  (``--release``) was made.
+- No run with the release bars (``--release``) was made of this state.
 - ``inject_race`` does not pin the window of the interface manual
   ("Counter operations") to the cycle (see "Tests").

@@ -22,8 +22,13 @@ part of the RTL. Both levels went through the flow again from synthesis
 checks passed on those runs: scan shift of every chain, the four-state
 check, the target checks, flat timing and flat IR, and the hand-off
 checks against the manifest, pin order and budgets written from these
-layouts. The two levels were built in the working build, not in a clean
-clone, and no release run (`--release`) was made of them. The record is
+layouts. In a clean clone of `01e647e` with an empty build, under an empty
+environment, `make -j2 signoff` rebuilt both levels from the committed
+files in 2 h 39 min on 15 cores with the same final netlists and figures
+(S52, `rsi_port`, and S53, `marten_rsi`, both SIGNOFF PASS with the lock
+check passing) and passed every own check, the hand-off set equal to
+`handoff/manifest.csv`. No run with the release bars (`--release`) was
+made of this state. The record is
 [runs/repairs.rst](runs/repairs.rst). Release 1.1's ECO flow
 (`flow/eco/`, `eco/error_queue.patch`, `signoff/*_eco.toml`,
 `scripts/checks_eco.mk` and `scripts/eco_*`) stays in the tree but is
@@ -138,7 +143,8 @@ Slacks, power and IR drop rest on the fakeram SRAM models and are
 estimates. Run names refer to [runs/index.rst](runs/index.rst). S49 and
 S51 are the `signoff run ... --record` runs of `make -j2 signoff` on P12
 and T18e (S51 with S49; S50, the first top run, failed only `ir`, see
-[runs/repairs.rst](runs/repairs.rst)). Flat figures are `make
+[runs/repairs.rst](runs/repairs.rst)); S52 and S53, the same make in a
+clean clone, gave the same figures. Flat figures are `make
 targets-routed` on S51's netlist and parasitics with S49's in each
 partition copy; the flat IR figure is `make flat-ir-routed` on T18e's and
 P12's final databases with the two runs' power. The eight placements are
@@ -180,7 +186,8 @@ and `make -j2 signoff SIGNOFF_FLAGS=--release` whole in a clean clone
 (S47, S48) with every own check on the ECO'd design; on `main`, the two
 repairs of `rsi_port` with a failing-then-passing bench case each, both
 levels laid out again from synthesis (P12, T18e), SIGNOFF PASS at both
-levels (S49, S51) and every own check on those runs.
+levels (S49, S51) and every own check on those runs, and the same in a
+clean clone (S52, S53).
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Five changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -212,10 +219,8 @@ routing, and the strip at 8 x 125.71 + 9 x 12 um = 1,113.70 um (T18).
 
 Open:
 
-- `main` has not been built in a clean clone yet, and no release run
-  (`SIGNOFF_FLAGS=--release`) was made of it: S49 and S51 ran in the
-  working build, where T18's final stage ran three times (see
-  [runs/repairs.rst](runs/repairs.rst)).
+- No run with the release bars (`SIGNOFF_FLAGS=--release`) was made of
+  `main`; it is not a release.
 - Thin margins that pass: setup +6.4 ps at SS on `scan_out[1]` (flat
   +5.6 ps), launched on the falling edge from `u_port7`'s last lockup
   latch, and top hold +4.3 ps at FF on the shift hop from
@@ -324,7 +329,8 @@ partition's four scan chains. Other targets:
 `build/` holds every generated file and can be deleted; `make` rebuilds it
 from the committed files.
 
-To rebuild `main` and sign it off as in runs S49 and S51:
+To rebuild `main` and sign it off as in runs S52 and S53 (2 h 39 min on
+15 cores):
 
     git clone <repository> marten-rsi && cd marten-rsi
     make -j2 signoff
