@@ -916,7 +916,11 @@ every drop at a full FIFO and every lane beat in its cycle.
        for power
    * - ``reset_core``
      - ``rst_n`` alone, at its minimum length, in mid-traffic and in each
-       phase of the handshake, with an access in the first cycle after
+       phase of the handshake, with an access in the first cycle after.
+       Before one of these resets every writable register of port 6 is
+       set away from its reset value, each field of ``ECC_INJECT``
+       among them, and read back; after it every register of port 6
+       must read its reset value
    * - ``reset_apb``
      - ``presetn`` alone, likewise, including a transfer that waits for
        the initialiser, and ``TOP_STATUS`` read in the first and second
@@ -970,7 +974,8 @@ RTL, and checks the structure and the clock-domain crossings.
 
 The project's own scripts cover the rest: a scan shift simulation through
 every chain, a four-state Icarus run in which no control output is
-unknown after reset, flat timing across both levels, a flat static IR
+unknown after reset and every register of port 6 reads its reset value
+with no unknown bit, flat timing across both levels, a flat static IR
 analysis with the bump sources, and the targets that ``signoff`` does not
 measure. Those are utilisation, channel widths, SLVT share, insertion
 delay, skew, tap spread and neighbour hold from the routed and extracted

@@ -238,6 +238,30 @@ def rc_sweep_op(case, port, value):
         case.apb_read(port, TIME_STEP, expect=EITHER)
 
 
+def registers_after_reset(case, port, stream):
+    """Sets a partition's registers away from their reset values, reads the written ones back,
+    applies a core reset at its minimum length and reads every register of the partition.  It
+    draws nothing from the case's generator."""
+    case.quiet()
+    # COUNTER_CMD takes the stream and the clear bit; the bench works the counts out from its frames
+    case.counter_tracked(port, stream, clear=True)
+    written = [(TABLE_DATA0 + position, value)
+               for position, value in enumerate((0x89ABCDEF, 0x01234567, 0xFEDCBA98, 0x76543210))]
+    # a write of stash entry 1 sets every field of TABLE_CMD
+    written += [(TABLE_CMD, (1 << 12) | (TARGET_STASH << 8) | 1)]
+    written += [(CONTROL, 5), (TIME_STEP, 0x2468ACE1), (ECC_INJECT, 0x7152A)]
+    for register, value in written:
+        case.apb_write(port, register, value)
+    for register, _ in written:
+        case.apb_read(port, register)
+    case.wait_apb()
+    case.core_reset(0)
+    case.wait_init(port)
+    for register in range(ID, ECC_UNCORRECTABLE + 1):
+        case.apb_read(port, register)
+    case.wait_apb()
+
+
 def reset_core(case):
     port_streams = {port: light_streams(case, port) for port in range(8)}
     case.wait_apb()
@@ -265,6 +289,11 @@ def reset_core(case):
         for port in range(0, 8, 3):
             case.counter_tracked(port, port_streams[port].hits[case.rng.randrange(len(port_streams[port].hits))])
         case.wait_apb()
+
+    # a core reset returns every register of a partition to its reset value: port 6's writable
+    # registers are set away from theirs (ECC_INJECT with every field set, while no update takes
+    # the flips), and every register is read after the reset
+    registers_after_reset(case, 6, port_streams[6].hits[0])
 
     # each phase of the handshake, reset at its minimum length
     for delay in range(0, 96, 3):

@@ -657,6 +657,10 @@ module marten_rsi_xcheck;
     apb_expect(4'd6, PORT_STATUS, 32'h0000_0001, 1'b0);
     apb_expect(4'd9, 10'h000, 32'h0, 1'b1);
     apb_expect(4'd5, 10'h3FF, 32'h0, 1'b1);
+    // every register of one partition at its reset value: ID, STATUS with INIT_DONE,
+    // TIME_STEP 1, all others 0 (interface manual, "Partition registers")
+    for (int address = 'h000; address <= 'h016; address++)
+      apb_expect(4'd6, 10'(address), address == 'h000 ? 32'h52534931 : address == 'h002 || address == 'h003 ? 32'd1 : 32'd0, 1'b0);
 
     // a null entry in port 0's stash, a source entry in port 2's way 0
     // and a destination for port 1's tagged frames
