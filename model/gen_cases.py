@@ -247,7 +247,7 @@ def registers_after_reset(case, port, stream):
     case.counter_tracked(port, stream, clear=True)
     written = [(TABLE_DATA0 + position, value)
                for position, value in enumerate((0x89ABCDEF, 0x01234567, 0xFEDCBA98, 0x76543210))]
-    # a write of stash entry 1 sets every field of TABLE_CMD
+    # a write of stash entry 1 sets every field of TABLE_CMD non-zero
     written += [(TABLE_CMD, (1 << 12) | (TARGET_STASH << 8) | 1)]
     written += [(CONTROL, 5), (TIME_STEP, 0x2468ACE1), (ECC_INJECT, 0x7152A)]
     for register, value in written:

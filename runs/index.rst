@@ -1249,3 +1249,23 @@ SRAM timing rests on the fakeram models, so every slack here is an estimate.
      - drc pass
      - 2,904.6
      - :doc:`repairs`
+   * - S54
+     - rsi_port
+     - ``make -j2 signoff`` at ``be98791`` (bench and four-state check reading every partition register after a core reset) with an empty build: the partition rebuilt, ``signoff run signoff/rsi_port.toml -j 6 --record``: SIGNOFF PASS, 28 passed, lock 2 of 2; figures equal to S49's; bench 15 of 15, gatesim 24 of 24, mutants 30 of 30 and 20 of 20
+     - +42.1
+     - 0
+     - +6.2 (FF)
+     - not applicable
+     - drc pass
+     - 4,571.3
+     - :doc:`register_resets`
+   * - S55
+     - marten_rsi
+     - the same make: the top rebuilt, ``signoff run signoff/marten_rsi.toml -j 12 --record``: SIGNOFF PASS, 29 passed, lock 2 of 2; figures equal to S51's; every own check passed, the hand-off set equal to the manifest; make 2 h 12 min, exit 0
+     - +6.4
+     - 0
+     - +4.3 (FF)
+     - not applicable
+     - drc pass
+     - 2,904.6
+     - :doc:`register_resets`

@@ -27,8 +27,15 @@ environment, `make -j2 signoff` rebuilt both levels from the committed
 files in 2 h 39 min on 15 cores with the same final netlists and figures
 (S52, `rsi_port`, and S53, `marten_rsi`, both SIGNOFF PASS with the lock
 check passing) and passed every own check, the hand-off set equal to
-`handoff/manifest.csv`. No run with the release bars (`--release`) was
-made of this state. The record is
+`handoff/manifest.csv`. The bench (`test=reset_core`) and the
+four-state check now also read every register of a partition after a
+core reset, having set each writable one away from its reset value
+before it ([runs/register_resets.rst](runs/register_resets.rst)); with
+them, `make -j2 signoff` at `be98791` with an empty build gave SIGNOFF
+PASS at both levels again (S54, `rsi_port`, 28 passed; S55,
+`marten_rsi`, 29 passed) with the same figures, every own check passing
+and the hand-off set equal to the manifest. No run with the release bars
+(`--release`) was made of this state. The record is
 [runs/repairs.rst](runs/repairs.rst). Release 1.1's ECO flow
 (`flow/eco/`, `eco/error_queue.patch`, `signoff/*_eco.toml`,
 `scripts/checks_eco.mk` and `scripts/eco_*`) stays in the tree but is
@@ -144,7 +151,8 @@ estimates. Run names refer to [runs/index.rst](runs/index.rst). S49 and
 S51 are the `signoff run ... --record` runs of `make -j2 signoff` on P12
 and T18e (S51 with S49; S50, the first top run, failed only `ir`, see
 [runs/repairs.rst](runs/repairs.rst)); S52 and S53, the same make in a
-clean clone, gave the same figures. Flat figures are `make
+clean clone, and S54 and S55, the same make with the bench's register
+reset section, gave the same figures. Flat figures are `make
 targets-routed` on S51's netlist and parasitics with S49's in each
 partition copy; the flat IR figure is `make flat-ir-routed` on T18e's and
 P12's final databases with the two runs' power. The eight placements are
@@ -187,7 +195,9 @@ and `make -j2 signoff SIGNOFF_FLAGS=--release` whole in a clean clone
 repairs of `rsi_port` with a failing-then-passing bench case each, both
 levels laid out again from synthesis (P12, T18e), SIGNOFF PASS at both
 levels (S49, S51) and every own check on those runs, and the same in a
-clean clone (S52, S53).
+clean clone (S52, S53); the reset value of every partition register read
+after a core reset by the bench and the four-state check, and `make -j2
+signoff` passing with them (S54, S55).
 
 RTL freeze: the RTL is frozen from commit `713ab09`. Five changes came
 from reports since: the time hop registers `time_in` at the partition's
@@ -232,6 +242,12 @@ Open:
   cannot hold the window of the interface manual ("Counter operations")
   to the cycle, since the bench cannot place a host request at a chosen
   partition cycle.
+- The register reset section of `test=reset_core` holds the counter
+  result registers and five event registers at 0 before its reset, so
+  the bench would pass a lost reset of any of them (the four-state check
+  reads them, unprobed for these). The lost reset of `inject_written` in
+  `rsi_regs` passes every test; by a reading of the RTL, not a proof, no
+  output can show it ([runs/register_resets.rst](runs/register_resets.rst)).
 - Release 1.1's ECO lists its touched nets in an order that follows the
   database's object handles, so `eco.txt`, `touched.txt` and `wires.txt`
   do not repeat byte for byte (the same lines sorted; results the same
